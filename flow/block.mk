@@ -58,12 +58,13 @@ PDN_DB := $(BLOCK_BUILD_DIR)/pdn/$(DESIGN_NAME).odb
 PLACE_DB := $(BLOCK_BUILD_DIR)/place/$(DESIGN_NAME).odb
 CLOCK_DB := $(BLOCK_BUILD_DIR)/clock/$(DESIGN_NAME).odb
 
-# Run OpenROAD on one stage, keep its log and show the flow's own lines
+# Run OpenROAD on one stage, keep its log and show the flow's own lines. The
+# stage's script has the stage's name unless a second argument names it.
 define openroad_stage
 	@mkdir -p $(BLOCK_BUILD_DIR)/$(1)
 	@echo "== $(BLOCK) $(1)"
 	@start=$$(date +%s); \
-	timeout $(TIME_LIMIT) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(BLOCK)/$(1).tcl 2>&1 \
+	timeout $(TIME_LIMIT) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(BLOCK)/$(or $(2),$(1)).tcl 2>&1 \
 	  | tee $(BLOCK_BUILD_DIR)/$(1)/$(1).log \
 	  | awk '/^(flow|floorplan|pdn|place|scan|eco):|ERROR|Error/ { print; fflush() }'; \
 	echo "== $(BLOCK) $(1) took $$(( $$(date +%s) - start )) s"

@@ -3,6 +3,7 @@
 GROUTE_DB := $(BLOCK_BUILD_DIR)/groute/$(DESIGN_NAME).odb
 ROUTE_DB := $(BLOCK_BUILD_DIR)/route/$(DESIGN_NAME).odb
 ECO_DB := $(BLOCK_BUILD_DIR)/eco/$(DESIGN_NAME).odb
+ECO2_DB := $(BLOCK_BUILD_DIR)/eco2/$(DESIGN_NAME).odb
 FINISH_DB := $(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).odb
 FINISH_GDS := $(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).gds
 ROUTE_SCRIPTS := $(FLOW_SCRIPTS) $(FLOW_DIR)/lib/route.tcl
@@ -22,18 +23,25 @@ export ROUTE_END_ITER ?= 64
 export ROUTE_ANTENNA_ROUNDS ?= 3
 
 # ECO settings
+# The first round on the routed database repairs hold with a wide margin,
+# since the new cells' nets have no parasitics until they are routed. The
+# second round repairs what the first one's cells and routes still miss.
+# Each round routes every net again on its guides, which moved the fast
+# corner's hold on the port band's scan hops by up to 0.03 ns, so the second
+# round keeps a 0.06 ns margin.
+export ECO_STAGE ?= eco
 export ECO_SETUP_MARGIN ?= 0.02
 export ECO_HOLD_MARGIN ?= 0.02
+ECO_FIRST_HOLD_MARGIN ?= 0.08
+ECO_SECOND_HOLD_MARGIN ?= 0.06
 
 # Fill and GDS settings
 # The kit's decap cells break Metal1 spacing next to routed wires, so the rows
 # take plain fill only.
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# The finished layout comes from the route stage. The ECO stage repairs the
-# extracted misses and then routes the whole block again, which so far has
-# cost more setup than it fixes hold (-0.388 ns against +0.316 ns on the
-# partition), so it is run on request with FINISH_FROM=eco.
-export FINISH_FROM ?= route
+# The partition's finished layout comes from its second ECO round, which
+# keeps every unchanged net's guides. The top's comes from its route stage.
+export FINISH_FROM ?= $(if $(filter fsc_partition,$(BLOCK)),eco2,route)
 STREAM_GDS = timeout $(TIME_LIMIT) klayout -zz -r $(CURDIR)/scripts/stream_gds.py \
   -rd def=$(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).def -rd top=$(DESIGN_NAME) \
   -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
@@ -43,11 +51,12 @@ STREAM_GDS = timeout $(TIME_LIMIT) klayout -zz -r $(CURDIR)/scripts/stream_gds.p
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff_$(subst fsc_,,$(BLOCK))/full
 
-.PHONY: groute route route-eco finish gds signoff-run
+.PHONY: groute route route-eco route-eco2 finish gds signoff-run
 
 groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
 route-eco: $(ECO_DB)
+route-eco2: $(ECO2_DB)
 finish gds: $(FINISH_GDS)
 
 $(GROUTE_DB): export NUM_CORES := $(ROUTE_THREADS)
@@ -60,13 +69,23 @@ $(eval $(call stage_inputs,route,$(FLOW_DIR)/$(BLOCK)/route.tcl $(ROUTE_SCRIPTS)
 $(ROUTE_DB): $(GROUTE_DB) $(BLOCK_BUILD_DIR)/route/inputs.sha256
 	$(call openroad_stage,route)
 
-# The ECO on the routed database repairs what extraction still shows, or
-# applies ECO_SCRIPT when one is given.
+# Two ECO rounds on the routed database repair what extraction still shows,
+# or apply ECO_SCRIPT when one is given.
 $(ECO_DB): export NUM_CORES := $(ROUTE_THREADS)
 $(ECO_DB): export ECO_FROM := route
+$(ECO_DB): export ECO_STAGE := eco
+$(ECO_DB): export ECO_HOLD_MARGIN := $(ECO_FIRST_HOLD_MARGIN)
 $(eval $(call stage_inputs,eco,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(ROUTE_SCRIPTS) $(ECO_SCRIPT)))
 $(ECO_DB): $(ROUTE_DB) $(BLOCK_BUILD_DIR)/eco/inputs.sha256
 	$(call openroad_stage,eco)
+
+$(ECO2_DB): export NUM_CORES := $(ROUTE_THREADS)
+$(ECO2_DB): export ECO_FROM := eco
+$(ECO2_DB): export ECO_STAGE := eco2
+$(ECO2_DB): export ECO_HOLD_MARGIN := $(ECO_SECOND_HOLD_MARGIN)
+$(eval $(call stage_inputs,eco2,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(ROUTE_SCRIPTS) $(ECO_SCRIPT)))
+$(ECO2_DB): $(ECO_DB) $(BLOCK_BUILD_DIR)/eco2/inputs.sha256
+	$(call openroad_stage,eco2,eco)
 
 $(FINISH_DB): export NUM_CORES := $(ROUTE_THREADS)
 $(eval $(call stage_inputs,finish,$(FLOW_DIR)/$(BLOCK)/finish.tcl $(ROUTE_SCRIPTS)))
