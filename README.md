@@ -12,7 +12,7 @@ result changes the program flow within 10 cycles.
 
 ![Routed partition](runs/fsc_partition_route_channel.png)
 
-The routed partition: the frame pair (upper) and the program pair (lower) in
+The routed partition (commit e08fe07, before its ECO): the frame pair (upper) and the program pair (lower) in
 the west column, each pair facing across its channel, above the port band
 that holds the result registers, with every port on the south edge.
 
@@ -26,30 +26,32 @@ writes.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | `signoff run` (partition), bench run `test=workload`, e08fe07 |
+| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | `signoff run` (partition), bench run `test=workload`, 1b3281d |
 | Feedforward latency | at most 10 cycles | 10 cycles taken, 9 untaken | same run, `test=feedforward` |
 | Bench runs | all pass | 12 of 12 runs, both levels | same run; top: `signoff --only bench`, d93d478 |
-| Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | partition sign-off run, e08fe07; top `--only mutants`, 8856533 |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | partition sign-off run, e08fe07; top `--only coverage`, 8856533 |
-| Partition setup, slow corner, routed | WNS 0 or better | +0.132 ns | partition sign-off run, e08fe07 |
-| Partition hold, routed | 0 or better | -0.161 ns fast, -0.116 ns slow | same run |
+| Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | partition sign-off run, 1b3281d; top `--only mutants`, 8856533 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | partition sign-off run, 1b3281d; top `--only coverage`, 8856533 |
+| Partition setup, routed | WNS 0 or better | +0.113 ns | partition sign-off run, 1b3281d |
+| Partition hold, routed | 0 or better | +0.062 ns (fast corner) | same run |
 | Partition routing, DRC and LVS | clean | clean | same run |
-| Partition port skew | at most 0.5 ns | 0.5002 ns (3 of 1,597 port registers over) | same run |
-| Partition power and static IR drop | IR drop 1.5% | 8.80 mW, 0.14% (1.67 mV) | same run |
+| Partition port skew | at most 0.5 ns | 0.320 ns (slow corner, 1,597 port registers) | same run |
+| Partition slew and capacitance | within the cells' limits | no pin over | same run |
+| Partition power and static IR drop | IR drop 1.5% | 8.63 mW, 0.14% (1.67 mV) | same run |
 | Top setup, slow corner | WNS 0 or better | -0.643 ns after repair at global route (estimate); not routed again | `flow/fsc_top/groute.tcl`, 112a3bc |
 | clk and ctl_clk mean insertion delay | equal | 0.008 ns apart (slow), 0.114 ns (fast) | `flow/fsc_top/clock.tcl`, 6db2e9e |
-| Partition utilization | 52 +/- 1.5% | 50.9% placed, 53.7% routed | `make check-floorplan`, ba42872; sign-off run, e08fe07 |
+| Partition utilization | 52 +/- 1.5% | 50.9% placed, 54.2% after routing and ECO | `make check-floorplan`, ba42872; sign-off run, 1b3281d |
 | Outline aspect | at most 1.4:1 | partition 1.06:1 (1,236.5 x 1,168.0 um), top 1.13:1 (2,533.4 x 2,865.2 um) | `make check-floorplan`, top floorplan log, 6db2e9e |
 | Channels between partitions | at most 40 um | 39.84 um | top floorplan log, 6db2e9e |
 | Withdrawn SRAM shapes | none in any view or netlist | none in 310 files | `make check-withdrawn`, e08fe07 |
 | Scan chains | every chain shifts | 4 of 4 in the routed partition (2,006 flops) | `make scan-shift-partition`, e08fe07 |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state`, ba42872 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; hold, electrical and port skew are open, each listed in `signoff/pending` | `signoff run signoff/fsc_partition.toml --record`, e08fe07 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fsc_partition.toml --record`, 1b3281d |
 | Sign-off, top | SIGNOFF PASS | not run on this RTL; the last run (63f6b9d) failed | `signoff run signoff/fsc_top.toml` |
 
 ## Status
 
-The design is not signed off, and RTL freeze is not declared.
+The partition passes sign-off (SIGNOFF PASS, commit 1b3281d). The top is not
+signed off, and RTL freeze is not declared.
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -57,21 +59,14 @@ levels with `TONE_SLOTS` at 12, including the second plan review's findings
 for measurement results, loads refused per partition, resets synchronized on
 assertion), the self-checking bench (twelve runs at both levels, every
 control mutant caught), the kit set-up with the withdrawn-shape check, the
-constraints of both modes at both levels, the partition routed to GDS with
-setup met and routing, DRC and LVS clean, the scan shift, four-state and flat timing scripts
-with their self-tests, and the partition's sign-off record.
+constraints of both modes at both levels, the scan shift, four-state and
+flat timing scripts with their self-tests, and the partition to GDS with its
+sign-off. Two ECO rounds on the routed partition repair its hold, port skew,
+slew and capacitance misses while every unchanged net keeps its global-route
+guides (runs/partition_eco.rst).
 
 Open, with each miss listed in `signoff/pending`:
 
-- Partition hold misses by 0.161 ns at the fast corner and 0.116 ns at the
-  slow one, on scan data pins of the result port register and the banks'
-  write data pins. Repair before routing stops short of them, and the ECO on
-  the routed database repairs them but then routes the whole block again and
-  loses setup, so the finished layout comes from the route stage
-  (runs/partition_branch_loop.rst).
-- Partition port skew misses by 0.2 ps on 3 of 1,597 port registers, and 26
-  slew and 9 capacitance misses remain on the long loads of the readback and
-  load data registers.
 - The top's crossbar input buffers load on an enable that follows
   `gen_ready_i`, which arrives 3.75 ns into the cycle at the east edge, while
   the buffers lie up to 1.5 mm to the west behind clock gates (-0.643 ns
