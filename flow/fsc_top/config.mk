@@ -42,6 +42,12 @@ export PORT_REGISTER_REACH = 50
 
 # Cell density of the port and result register arrays
 export ARRAY_DENSITY = 0.6
+
+# The crossbar's input buffers lie at a lower density, with room for the
+# select logic between them and the generator port registers. At 0.6 the
+# array's west edge overflowed the global route.
+export BUFFER_ARRAY_DENSITY = 0.35
+export BUFFER_ARRAY_GAP = 20
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 

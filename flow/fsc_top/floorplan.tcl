@@ -234,7 +234,40 @@ if {$capture_east > $reach} {
 }
 
 set generator [register_port_cells [concat [ports gen_valid_o*] [ports gen_desc_o*]]]
-register_array generator_ports $generator [list $margin_x $array_bottom $core_east $array_top] $density rows_from_east
+lassign [register_array generator_ports $generator [list $margin_x $array_bottom $core_east $array_top] $density rows_from_east] \
+  generator_west generator_east
+
+# Place the crossbar's input buffers just west of the generator port registers
+# Each buffer loads when its partition's head is granted a line whose port is
+# open, and a port is open when gen_ready_i is high, which arrives 3.75 ns into
+# the cycle at the east edge. Left to the placer, the buffers lay beside their
+# partitions' descriptor pins, up to 1.5 mm west of the generator pins, and
+# their load enables missed setup by 0.643 ns after repair at global route.
+# At the east end the enables stay local, and the descriptors cross the strip
+# from the partitions' registers into the buffers' registers instead. The
+# north partitions' buffers take the north rows, in partition and bit order.
+set buffers {}
+foreach partition {0 1 2 3} {
+  set pattern [format {^u_crossbar\.g_buffer\\?\[%d\\?\]\.(first|second)_(data|line)} $partition]
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [register_is_flop $inst]} {
+      lappend buffers $inst
+    }
+  }
+}
+if {[llength $buffers] == 0} {
+  error "floorplan: the crossbar has no input buffer registers"
+}
+set buffer_keys {}
+set buffer_pitch [expr {($array_top - $array_bottom) * $micron / [llength $buffers]}]
+set index 0
+foreach inst $buffers {
+  lappend buffer_keys [list $inst [expr {round($array_top * $micron - ($index + 0.5) * $buffer_pitch)}]]
+  incr index
+}
+register_array crossbar_buffers $buffer_keys \
+  [list $margin_x $array_bottom [expr {$generator_west - [flow_env BUFFER_ARRAY_GAP]}] $array_top] \
+  [flow_env BUFFER_ARRAY_DENSITY] rows_from_east
 
 set result [register_partition_drivers [$block findInst u_part0] res_*]
 register_array latest_result $result [list $reach $array_bottom $channel_west $array_top] $density band
