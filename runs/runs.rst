@@ -20,6 +20,8 @@ partition, 90 um, routed  8856533  detailed route   -1.453   -65.959  -0.122   0
 partition, sign-off       740bfe8  sign-off         +0.316   0.000    -0.139   6         0     258,019      `partition_branch_loop.rst`_
 partition, clock M4-M5    e08fe07  sign-off         +0.132   0.000    -0.161   3         0     255,642      `partition_branch_loop.rst`_
 top, second pass          6db2e9e  clock tree       -0.334   -0.673   +0.030   --        --    --           `top_second_pass.rst`_
+partition, two ECO rounds 1b3281d  sign-off         +0.113   0.000    +0.062   3         0     262,458      `partition_eco.rst`_
+top, buffers at east end  fcc3ce9  global route     -1.962   -8.378   -0.006   0         --    391,665      `top_third_pass.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. The routed row gives the
@@ -40,3 +42,5 @@ which set ``TONE_SLOTS``, is recorded in `first_synthesis.rst`_.
 .. _top_first_route.rst: top_first_route.rst
 .. _partition_branch_loop.rst: partition_branch_loop.rst
 .. _top_second_pass.rst: top_second_pass.rst
+.. _partition_eco.rst: partition_eco.rst
+.. _top_third_pass.rst: top_third_pass.rst

@@ -20,7 +20,7 @@ puts "route: detailed route left [drt::detailed_route_num_drvs] violations"
 # Repair the antennas that the detailed routes still break
 # Each round adds diodes and routes again, which reruns the router's first
 # passes, so the rounds are few.
-for {set round 1} {$round <= 3 && [route_antenna_nets route] > 0} {incr round} {
+for {set round 1} {$round <= [flow_env ROUTE_ANTENNA_ROUNDS] && [route_antenna_nets route] > 0} {incr round} {
   repair_antennas [flow_env ANTENNA_CELL] -iterations 5 -ratio_margin 10
   check_placement -verbose
   detailed_route -output_drc [file join $stage_dir drc_antenna_$round.rpt] \

@@ -37,13 +37,13 @@ writes.
 | Partition port skew | at most 0.5 ns | 0.320 ns (slow corner, 1,597 port registers) | same run |
 | Partition slew and capacitance | within the cells' limits | no pin over | same run |
 | Partition power and static IR drop | IR drop 1.5% | 8.63 mW, 0.14% (1.67 mV) | same run |
-| Top setup, slow corner | WNS 0 or better | -0.643 ns after repair at global route (estimate); not routed again | `flow/fsc_top/groute.tcl`, 112a3bc |
-| clk and ctl_clk mean insertion delay | equal | 0.008 ns apart (slow), 0.114 ns (fast) | `flow/fsc_top/clock.tcl`, 6db2e9e |
+| Top setup, slow corner | WNS 0 or better | -1.962 ns at global route after repair (estimate, on scan and AXI port paths); the crossbar's load enables -0.144 ns | `flow/fsc_top/groute.tcl`, fcc3ce9 |
+| clk and ctl_clk mean insertion delay | equal | 0.097 ns apart (slow), 0.076 ns (fast) | `flow/fsc_top/clock.tcl`, fcc3ce9 |
 | Partition utilization | 52 +/- 1.5% | 50.9% placed, 54.2% after routing and ECO | `make check-floorplan`, ba42872; sign-off run, 1b3281d |
 | Outline aspect | at most 1.4:1 | partition 1.06:1 (1,236.5 x 1,168.0 um), top 1.13:1 (2,533.4 x 2,865.2 um) | `make check-floorplan`, top floorplan log, 6db2e9e |
 | Channels between partitions | at most 40 um | 39.84 um | top floorplan log, 6db2e9e |
-| Withdrawn SRAM shapes | none in any view or netlist | none in 310 files | `make check-withdrawn`, e08fe07 |
-| Scan chains | every chain shifts | 4 of 4 in the routed partition (2,006 flops) | `make scan-shift-partition`, e08fe07 |
+| Withdrawn SRAM shapes | none in any view or netlist | none in 339 files | `make check-withdrawn`, fcc3ce9 |
+| Scan chains | every chain shifts | 4 of 4 in the signed-off partition (2,006 flops); 16 of 16 through the partitions in the top's global-route database (10,685 flops) | `make scan-shift-partition`, `make scan-shift-top`, fcc3ce9 |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state`, ba42872 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fsc_partition.toml --record`, 1b3281d |
 | Sign-off, top | SIGNOFF PASS | not run on this RTL; the last run (63f6b9d) failed | `signoff run signoff/fsc_top.toml` |
