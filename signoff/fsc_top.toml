@@ -40,12 +40,6 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each reaching only the first stage of its own two-stage synchronizer"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_loader.settled_second*"]
-to = ["u_core_reset_flag_sync.*"]
-reason = "the core-in-reset flag, stretched two clk cycles past the core reset's release, is read on ctl_clk through a two-stage synchronizer"
-
 # Scan and test ports in functional mode, held static by case analysis or unused
 [[timing.port]]
 name = "scan_*"
