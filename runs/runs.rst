@@ -22,13 +22,16 @@ partition, clock M4-M5    e08fe07  sign-off         +0.132   0.000    -0.161   3
 top, second pass          6db2e9e  clock tree       -0.334   -0.673   +0.030   --        --    --           `top_second_pass.rst`_
 partition, two ECO rounds 1b3281d  sign-off         +0.113   0.000    +0.062   3         0     262,458      `partition_eco.rst`_
 top, buffers at east end  fcc3ce9  global route     -1.962   -8.378   -0.006   0         --    391,665      `top_third_pass.rst`_
+top, routing capped       59b7058  sign-off         -0.681   -0.785   -0.051   0         3315  391,665      `top_third_pass.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. The routed row gives the
 sign-off command's figures with extracted parasitics; its overflow is the
 route stage's global-route overflow. The routed top's figures come from the
 flow's own extraction, not from a sign-off run, and its DRC column is the
-detailed router's count. The 90 um channel row lists the placed cell area. The sign-off row's overflow
+detailed router's count. The 90 um channel row lists the placed cell area. The capped top row gives
+sign-off's figures without its DRC check, and its DRC column is the router's
+count. The sign-off row's overflow
 is the route stage's global route before detailed routing, and its DRC column
 is the sign-off DRC count (the router left 3 shorts). Rows from the sign-off
 row on use the wire capacitance calibrated to extraction. The first synthesis,

@@ -106,3 +106,97 @@ are long port nets that repair did not buffer, and the AXI request path:
    * - ``u_crossbar.g_buffer[2].u_second_gate``
      - -0.144
      - the input buffer's load enable
+
+Detailed route
+--------------
+
+The route stage (commit fcc3ce9, 8 threads, up to 64 rounds) did not
+converge in the time left. The count fell by about 100 a round, and after
+the sixth round most violations were shorts on the horizontal layers and on
+TopMetal1, whose signal tracks lie between the top's TopMetal1 supply pairs
+and over the partitions' own TopMetal1 shapes:
+
+.. code-block:: text
+
+  [INFO DRT-0199]   Number of violations = 3318.
+  Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..a1 To..l1
+  Cut Spacing          0      0      0      0      0      0      0      2      0
+  Metal Spacing       21      0      4      0     13      0      7      0     60
+  Short              117      5    773      5    516      5    941     20    829
+  ...
+  [INFO DRT-0199]   Number of violations = 2837.
+
+It was stopped after the tenth round (about 45 minutes). For the top's
+first full sign-off run, the route stage was then run with its rounds capped
+(``make finish-top ROUTE_END_ITER=8 ROUTE_ANTENNA_ROUNDS=0``, commit
+59b7058), so that the layout is finished with its routing violations left
+in, and sign-off measures everything else on it.
+
+Sign-off
+--------
+
+``signoff run signoff/fsc_top.toml`` on that layout (commit 59b7058), with
+every check but DRC (``--only``, 4 threads), gave **SIGNOFF FAIL**: 19
+checks passed; failed: gatesim, routing, antenna, lvs, slack; open:
+crossings, clocks, electrical. A full run with DRC was started beside it.
+
+.. code-block:: text
+
+  slack setup/func/slow_1p08V_125C -0.68132 ns, u_readout.capture_qubit[0]$_DFF_PN0_/Q to result_value[176]$_DFFE_PN0P_/D; 1 of 7791 endpoints miss
+  slack hold/func/fast_1p32V_m40C -0.050586 ns, u_part3/desc_dur_o[12] to u_crossbar.g_buffer[3].first_data[84]$_DFF_PN0_/D; 72 of 7787 endpoints miss
+  slack recovery/shift/slow_1p08V_125C -2.2118 ns, rst_n to response_rdata[5]$_DFF_PN0_/RESET_B; 709 of 2657 endpoints miss
+  routing: 3315 router violations
+  antenna: 205 nets break an antenna rule
+  lvs macro/fsc_partition: 1249 faults at the macro's edge; lvs shorts: 51 shorts
+  clocks slew/func/typ_1p20V_25C 180.34 ps (at most 150), u_core_reset_sync.stage2$_DFF_P_/CLK; 2 of 2663 pins over
+  electrical: slew up to 5.03 ns (34 pins), capacitance up to 776.5 fF (3 pins)
+  gatesim: 0 of 24 items passed
+  figures: power_mw=46.52 (34.53 of it in the partitions' SRAMs), ir_drop_pct=0.645, utilisation_pct=86.3 (strip and channels)
+
+The passing checks include equivalence, the bench (16 runs), coverage,
+mutants, structure, placement, macros, grid, parasitics, corners, power, IR
+drop, RTL, SDC, constraints and exceptions. The crossings check failed
+only on the synchronizer entry for the core-in-reset flag, which matched no
+crossing because clk and ctl_clk are related clocks; without the entry a
+crossings-only run passes.
+
+The gate-level simulation is a new finding. Each netlist fails with one of
+its three seeds of random initial register values (seed 2 for the
+synthesized netlist, seed 1 for the final one), and passes with all ones
+and with the other seeds. After reset, line-table reads return other values
+than their reset values, and partitions send descriptors that the bench
+does not expect. The RTL bench and the equivalence check pass, so some
+register's power-up value survives the reset sequence. The cause is not
+yet found.
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_TIMING_TOP_OUT=build/signoff_top/nodrc`` times both
+levels' final netlists flat with the sign-off runs' extracted parasitics, one
+session per mode and corner:
+
+.. code-block:: text
+
+  func slow_1p08V_125C FAIL setup WNS -0.681 TNS -0.785, hold WNS -0.132 TNS -3.179, boundary setup 0.323 hold 0.191, partition skew -0.664 ns
+  func fast_1p32V_m40C FAIL setup WNS 2.087 TNS 0.000, hold WNS -0.043 TNS -1.877, boundary setup 2.432 hold -0.030, partition skew -0.238 ns
+  shift slow_1p08V_125C FAIL setup WNS -1.836 TNS -699.231, hold WNS -0.132 TNS -3.179, boundary setup -0.959 hold 0.191, partition skew -0.664 ns
+  shift fast_1p32V_m40C FAIL setup WNS 4.312 TNS 0.000, hold WNS -0.043 TNS -1.877, boundary setup 4.574 hold -0.030, partition skew -0.238 ns
+
+The worst setup path is the one sign-off reports. The worst hold path at
+the slow corner is a readout input into its capture register
+(``rdo_qubit_i[25]``, -0.132 ns), which the top's own sign-off run, with the
+partitions' views, reads as met.
+
+Layout
+------
+
+.. image:: fsc_top_route_capped.png
+
+The top's layout with its routing capped (commit 59b7058), drawn from the
+finished DEF with the partitions as outlines. Both plain channels are full,
+and long horizontal wires leave the north channel westwards across the top
+of ``u_part0``, where the partition's abstract obstructs every layer below
+TopMetal1. They match the global route's detours over the partitions seen
+before the channels were opened, and are the first place to look for the
+shorts and the LVS faults at the partitions' edges.

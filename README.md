@@ -10,11 +10,12 @@ descriptors to eight line-generator ports, and holds the AXI4-Lite slave,
 program load and shot timing. The core retires 480 M gates/s, and a readout
 result changes the program flow within 10 cycles.
 
-![Routed partition](runs/fsc_partition_route_channel.png)
+![Signed-off partition](runs/fsc_partition_signoff.png)
 
-The routed partition (commit e08fe07, before its ECO): the frame pair (upper) and the program pair (lower) in
-the west column, each pair facing across its channel, above the port band
-that holds the result registers, with every port on the south edge.
+The signed-off partition (commit 1b3281d): the frame pair (upper) and the
+program pair (lower) in the west column, each pair facing across its channel,
+above the port band that holds the result registers, with every port on the
+south edge.
 
 ## Targets and results
 
@@ -37,7 +38,9 @@ writes.
 | Partition port skew | at most 0.5 ns | 0.320 ns (slow corner, 1,597 port registers) | same run |
 | Partition slew and capacitance | within the cells' limits | no pin over | same run |
 | Partition power and static IR drop | IR drop 1.5% | 8.63 mW, 0.14% (1.67 mV) | same run |
-| Top setup, slow corner | WNS 0 or better | -1.962 ns at global route after repair (estimate, on scan and AXI port paths); the crossbar's load enables -0.144 ns | `flow/fsc_top/groute.tcl`, fcc3ce9 |
+| Top setup, slow corner | WNS 0 or better | -0.681 ns (1 endpoint, readout capture to the latest-result register); routing capped at eight rounds | top sign-off run without DRC, 59b7058 |
+| Top hold | 0 or better | -0.051 ns at the fast corner (72 endpoints, partition 3's descriptors into the crossbar's input buffers) | same run |
+| Flat timing on sign-off outputs | no negative slack | setup -0.681 ns (func) and -1.836 ns (shift) at the slow corner; hold -0.132 ns (slow), -0.043 ns (fast) | `make flat-timing`, 59b7058 top and 1b3281d partition |
 | clk and ctl_clk mean insertion delay | equal | 0.097 ns apart (slow), 0.076 ns (fast) | `flow/fsc_top/clock.tcl`, fcc3ce9 |
 | Partition utilization | 52 +/- 1.5% | 50.9% placed, 54.2% after routing and ECO | `make check-floorplan`, ba42872; sign-off run, 1b3281d |
 | Outline aspect | at most 1.4:1 | partition 1.06:1 (1,236.5 x 1,168.0 um), top 1.13:1 (2,533.4 x 2,865.2 um) | `make check-floorplan`, top floorplan log, 6db2e9e |
@@ -46,12 +49,13 @@ writes.
 | Scan chains | every chain shifts | 4 of 4 in the signed-off partition (2,006 flops); 16 of 16 through the partitions in the top's global-route database (10,685 flops) | `make scan-shift-partition`, `make scan-shift-top`, fcc3ce9 |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state`, ba42872 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fsc_partition.toml --record`, 1b3281d |
-| Sign-off, top | SIGNOFF PASS | not run on this RTL; the last run (63f6b9d) failed | `signoff run signoff/fsc_top.toml` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; gatesim, routing, antenna, LVS and slack fail; clocks and electrical are open (crossings passes once its stale entry is dropped) | `signoff run signoff/fsc_top.toml --only` (all but DRC), 59b7058 |
 
 ## Status
 
-The partition passes sign-off (SIGNOFF PASS, commit 1b3281d). The top is not
-signed off, and RTL freeze is not declared.
+The partition passes sign-off (SIGNOFF PASS, commit 1b3281d). The top fails
+it (commit 59b7058), and RTL freeze is not declared, because the top's
+gate-level simulation has found a power-up fault that is not yet located.
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -67,15 +71,30 @@ guides (runs/partition_eco.rst).
 
 Open, with each miss listed in `signoff/pending`:
 
-- The top's crossbar input buffers load on an enable that follows
-  `gen_ready_i`, which arrives 3.75 ns into the cycle at the east edge, while
-  the buffers lie up to 1.5 mm to the west behind clock gates (-0.643 ns
-  after repair at global route). This needs a change to the crossbar or its
-  placement, so RTL freeze waits for it (runs/top_second_pass.rst).
-- The top has not been routed or signed off on the current RTL and partition.
-  Its global route takes about 30 minutes a pass.
-- Flat timing across the hierarchy has run only on placement-estimated
-  parasitics, not on sign-off outputs.
+- The top's gate-level simulation fails with one of three seeds of random
+  initial register values in each netlist: after reset, register reads and
+  descriptors differ from the bench's. The RTL bench and equivalence pass,
+  so a register's power-up value survives the reset sequence somewhere. Not
+  yet located (runs/top_third_pass.rst).
+- The top's detailed route does not converge: after ten rounds 2,837
+  violations were left, mostly shorts on Metal3, Metal5 and TopMetal1, and
+  the count fell by about 100 a round. The sign-off run is therefore on a
+  layout whose routing was capped at eight rounds, with 3,315 violations,
+  205 antenna nets, 51 LVS shorts and 1,249 wires across the partitions'
+  edges left in.
+- Top timing: setup -0.681 ns (readout capture to the latest-result
+  register), hold -0.051 ns at the fast corner (partition 3's descriptors
+  into the crossbar's input buffers, which now sit beside its pins), and
+  recovery -2.21 ns in shift mode from `rst_n`; 34 slew and 3 capacitance
+  misses; clock slew 180 ps against 150 ps on 2 pins. Flat timing on the
+  sign-off outputs agrees on setup and reads hold -0.132 ns at the slow
+  corner on readout inputs.
+- The top's DRC has not been judged yet on this layout.
+- `make signoff` has not been run from a clean checkout, and CI does not
+  run coverage yet, since RTL freeze is not declared.
+- The ECO rounds' hold margins are set in `flow/route.mk`, which the stages'
+  content stamps do not cover, so a change to them alone does not redo the
+  ECO stages.
 - One partition mutant survives: a slot's waiting flag that is never reset
   cannot be seen in functional mode, because a take always sets the flag and
   the slot's clock runs only while it is taken or busy.
