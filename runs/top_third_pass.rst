@@ -138,7 +138,12 @@ Sign-off
 ``signoff run signoff/fsc_top.toml`` on that layout (commit 59b7058), with
 every check but DRC (``--only``, 4 threads), gave **SIGNOFF FAIL**: 19
 checks passed; failed: gatesim, routing, antenna, lvs, slack; open:
-crossings, clocks, electrical. A full run with DRC was started beside it.
+crossings, clocks, electrical. The full run beside it
+(``signoff run signoff/fsc_top.toml --record``, 8 threads, recorded in
+signoff.csv) gave the same verdicts and 21 passes, and its DRC check failed
+on 571 violations in the top's own wiring: Metal2 to Metal5 spacing (M2.b
+83, M3.b 266, M3.e 10, M4.b 77, M5.b 103, M5.e 8), TopMetal1 width and
+spacing (14) and TopVia1 (11).
 
 .. code-block:: text
 

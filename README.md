@@ -21,9 +21,8 @@ south edge.
 
 Figures come from the runs named in the last column, on the commit given.
 Figures that rest on the partition's abstract views or on estimated
-parasitics are estimates. The partition's sign-off figures are recorded in
-`runs/signoff.csv`, which `signoff run signoff/fsc_partition.toml --record`
-writes.
+parasitics are estimates. Both levels' sign-off figures are recorded in `runs/signoff.csv`, which
+`signoff run ... --record` writes.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -49,7 +48,7 @@ writes.
 | Scan chains | every chain shifts | 4 of 4 in the signed-off partition (2,006 flops); 16 of 16 through the partitions in the top's global-route database (10,685 flops) | `make scan-shift-partition`, `make scan-shift-top`, fcc3ce9 |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state`, ba42872 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fsc_partition.toml --record`, 1b3281d |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; gatesim, routing, antenna, LVS and slack fail; clocks and electrical are open (crossings passes once its stale entry is dropped) | `signoff run signoff/fsc_top.toml --only` (all but DRC), 59b7058 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; gatesim, routing, antenna, DRC (571 spacing and TopMetal1 violations), LVS and slack fail; crossings, clocks and electrical are open (crossings passes once its stale entry is dropped) | `signoff run signoff/fsc_top.toml --record`, 59b7058 |
 
 ## Status
 
@@ -89,7 +88,8 @@ Open, with each miss listed in `signoff/pending`:
   misses; clock slew 180 ps against 150 ps on 2 pins. Flat timing on the
   sign-off outputs agrees on setup and reads hold -0.132 ns at the slow
   corner on readout inputs.
-- The top's DRC has not been judged yet on this layout.
+- The top's DRC finds 571 violations in its own wiring (Metal2 to Metal5
+  spacing, TopMetal1 width and spacing, TopVia1), from the capped routing.
 - `make signoff` has not been run from a clean checkout, and CI does not
   run coverage yet, since RTL freeze is not declared.
 - The ECO rounds' hold margins are set in `flow/route.mk`, which the stages'
