@@ -2153,10 +2153,22 @@ module fsc_top_tb;
     end
     init_run();
 
-    // Assert both resets with an edge, so that every reset flip-flop sees it
+    // Release both resets for eight clk cycles, then assert them
+    // A gate-level run starts the synchronizers' stages at random values, so the partitions'
+    // reset can already be low at time zero. A clock-gated register then sees neither a clock
+    // nor a reset edge and keeps its power-up value. The release drives each synchronizer's
+    // output high first, so that the assertion reaches every reset pin as an edge. No output is
+    // checked before the reset has acted.
+    checks_from_cycle = 32'h7fff_ffff;
+    repeat (8) @(posedge clk);
     #1;
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
+    core_reset_low_cycle = cycle;
+    core_reset_fall_time = $realtime;
+    ctl_reset_low_cycle = ctl_cycle;
+    ctl_reset_fall_time = $realtime;
+    checks_from_cycle = cycle + 3;
     repeat (8) @(negedge clk);
 
     for (int index = 0; index < case_names.size(); index++) begin
