@@ -8,7 +8,7 @@ fsc_partition,excepted_endpoints,0
 fsc_partition,exceptions,4
 fsc_partition,hold_slack_ns,0.062184
 fsc_partition,period_ns,8.333
-fsc_partition,power_mw,8.63299
+fsc_partition,power_mw,8.63295
 fsc_partition,setup_slack_ns,0.113241
 fsc_partition,synth_cells,9309
 fsc_partition,timed_endpoints,11986
