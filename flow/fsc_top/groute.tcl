@@ -40,7 +40,7 @@ detailed_placement
 check_placement -verbose
 
 # Route the clock nets at default width and spacing
-# The tree gives its 165 root nets a non-default rule. Where the first
+# The tree gives its root nets a non-default rule. Where the first
 # global route still overflows, FastRoute drops that rule one net at a time
 # and routes again, and a pass then ran for over 90 minutes without an end.
 # Without the rule, 30 rounds took a few minutes.
@@ -53,26 +53,49 @@ foreach net [$block getNets] {
 }
 puts "route: $ndr_nets clock nets routed without their non-default rule"
 
-# Open the plain channels' lower layers
+# Open the plain channels' vertical layers
 # The AXI and shot wires run up the north channel and the scan wires down
-# the south one, about 120 wires in 40 um. At the strip's adjustments the
-# channel had about 100 vertical tracks, so the router laid the rest across
-# the partitions' obstructions (3,141 of 3,476 overflow after 30 rounds).
-# Only repeaters stand in the channels, so their pins need little access,
-# and Metal2 and Metal4 there are left almost whole.
+# the south one, about 100 and 40 wires in 40 um. At the strip's adjustments
+# the channel has about 100 vertical tracks, and the rest went across the
+# partitions' obstructions. A region adjustment can only lower a gcell's
+# capacity further, so the vertical layers take the channels' adjustment
+# everywhere, and the areas east and west of the channels and the strip
+# between them are lowered back to the strip's figures. The channels stay
+# open 60 um into the strip, where their wires turn.
+set channel_adjustment {Metal2 0.1 Metal4 0.05 TopMetal1 0.05}
 set partition_boxes {}
 foreach name {u_part0 u_part1 u_part2 u_part3} {
   set box [[$block findInst $name] getBBox]
   dict set partition_boxes $name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $micron}}]
 }
-foreach {west east} {u_part0 u_part1 u_part2 u_part3} {
-  lassign [dict get $partition_boxes $west] - y1 x1 y2
-  lassign [dict get $partition_boxes $east] x2
-  foreach layer {Metal2 Metal4} {
-    set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 0.05
+set die [$block getDieArea]
+lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $micron}}] \
+  die_west die_south die_east die_north
+set channel_west [lindex [dict get $partition_boxes u_part0] 2]
+set channel_east [lindex [dict get $partition_boxes u_part1] 0]
+set strip_south [lindex [dict get $partition_boxes u_part2] 3]
+set strip_north [lindex [dict get $partition_boxes u_part0] 1]
+set mouth 60.0
+set outside_channels [list \
+  [list $die_west $die_south $channel_west $die_north] \
+  [list $channel_east $die_south $die_east $die_north] \
+  [list $channel_west [expr {$strip_south + $mouth}] $channel_east [expr {$strip_north - $mouth}]]]
+dict for {layer adjustment} $channel_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+  set rest [expr {1.0 - (1.0 - [dict get $::route_adjustment $layer]) / (1.0 - $adjustment)}]
+  foreach region $outside_channels {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $rest
   }
-  puts [format "route: channel %.1f to %.1f um opened on Metal2 and Metal4" $x1 $x2]
+  puts [format "route: %s adjusted by %.2f in the channels and %.2f beyond them" $layer $adjustment \
+    [dict get $::route_adjustment $layer]]
 }
+
+# Give the strip's crossing wires more of Metal3
+# With the channels open, the strip's horizontal layers ran at 85 to 95% of
+# their capacity along its north edge, and the channel's wires overflowed
+# onto the partitions where they turn into it.
+set_global_routing_layer_adjustment Metal3 0.35
+puts "route: Metal3 adjusted by 0.35"
 
 # Route globally and stop on overflow
 route_global groute -congestion_iterations 30 \

@@ -4,6 +4,10 @@
 # leaves. Overflow stops the stage unless ROUTE_ALLOW_OVERFLOW is 1, and the
 # database is saved for a look at the congestion either way.
 proc route_global {stage args} {
+  # FastRoute prints its overflow table only when verbose
+  if {"-use_cugr" ni $args} {
+    lappend args -verbose
+  }
   utl::redirectStringBegin
   set failed [catch {global_route -allow_congestion {*}$args} message]
   set log [utl::redirectStringEnd]
@@ -11,12 +15,18 @@ proc route_global {stage args} {
   if {$failed} {
     error "route: global route failed at $stage: $message"
   }
-  set overflow 0
+  set overflow ""
   foreach line [split $log "\n"] {
     if {[regexp {^Total wire overflow:\s+(\d+)} $line -> total]
         || [regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line -> total]} {
       set overflow $total
     }
+  }
+  if {$overflow eq ""} {
+    error "route: the global route's log at $stage gives no overflow figure"
+  }
+  if {$overflow == 0 && [string match {*GRT-0115*} $log]} {
+    error "route: the global route at $stage reports congestion (GRT-0115) with an overflow figure of 0"
   }
   puts "route: $stage global route overflow $overflow"
   if {$overflow > 0} {
