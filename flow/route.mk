@@ -39,9 +39,9 @@ ECO_SECOND_HOLD_MARGIN ?= 0.06
 # The kit's decap cells break Metal1 spacing next to routed wires, so the rows
 # take plain fill only.
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# The partition's finished layout comes from its second ECO round, which
-# keeps every unchanged net's guides. The top's comes from its route stage.
-export FINISH_FROM ?= $(if $(filter fsc_partition,$(BLOCK)),eco2,route)
+# The partition's finished layout comes from its second ECO round and the
+# top's from its first. Each round keeps every unchanged net's guides.
+export FINISH_FROM ?= $(if $(filter fsc_partition,$(BLOCK)),eco2,eco)
 STREAM_GDS = timeout $(TIME_LIMIT) klayout -zz -r $(CURDIR)/scripts/stream_gds.py \
   -rd def=$(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).def -rd top=$(DESIGN_NAME) \
   -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
@@ -75,7 +75,7 @@ $(ECO_DB): export NUM_CORES := $(ROUTE_THREADS)
 $(ECO_DB): export ECO_FROM := route
 $(ECO_DB): export ECO_STAGE := eco
 $(ECO_DB): export ECO_HOLD_MARGIN := $(ECO_FIRST_HOLD_MARGIN)
-$(eval $(call stage_inputs,eco,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(ROUTE_SCRIPTS) $(ECO_SCRIPT)))
+$(eval $(call stage_inputs,eco,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/eco.tcl $(ROUTE_SCRIPTS) $(ECO_SCRIPT)))
 $(ECO_DB): $(ROUTE_DB) $(BLOCK_BUILD_DIR)/eco/inputs.sha256
 	$(call openroad_stage,eco)
 
@@ -83,7 +83,7 @@ $(ECO2_DB): export NUM_CORES := $(ROUTE_THREADS)
 $(ECO2_DB): export ECO_FROM := eco
 $(ECO2_DB): export ECO_STAGE := eco2
 $(ECO2_DB): export ECO_HOLD_MARGIN := $(ECO_SECOND_HOLD_MARGIN)
-$(eval $(call stage_inputs,eco2,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(ROUTE_SCRIPTS) $(ECO_SCRIPT)))
+$(eval $(call stage_inputs,eco2,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/eco.tcl $(ROUTE_SCRIPTS) $(ECO_SCRIPT)))
 $(ECO2_DB): $(ECO_DB) $(BLOCK_BUILD_DIR)/eco2/inputs.sha256
 	$(call openroad_stage,eco2,eco)
 

@@ -1,0 +1,261 @@
+# ECO on a routed block
+source [file join $::env(FLOW_DIR) lib route.tcl]
+flow_open_stage [flow_env ECO_FROM]
+set block [ord::get_db_block]
+set stage [flow_env ECO_STAGE]
+set stage_dir [file join [flow_env BLOCK_BUILD_DIR] $stage]
+set routed [grt::have_detailed_routes]
+
+# Upsize the driver of each pin over its slew or capacitance limit to the
+# strongest cell of its kind
+proc eco_upsize_electrical {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::redirectStringEnd]
+  set drivers {}
+  set driver_pins {}
+  set pins 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco: no pin $pin_name in the design"
+    }
+    incr pins
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver_name [get_full_name [get_cells -of_objects $driver]]
+      dict set drivers $driver_name 1
+      if {[get_full_name $driver] ni [dict get [dict merge [dict create $driver_name {}] $driver_pins] $driver_name]} {
+        dict lappend driver_pins $driver_name [get_full_name $driver]
+      }
+    }
+  }
+  set upsized 0
+  set buffered 0
+  # Each cell is found again by name, since the edits invalidate the
+  # objects found before them
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive]} {
+      # A macro's output gets a small buffer at its pin, which takes the
+      # wire's load off the pin
+      foreach output_name [dict get $driver_pins $name] {
+        set output [get_pins $output_name]
+        set net [get_nets -of_objects $output]
+        set iterm [sta::sta_to_db_pin $output]
+        set micron [[ord::get_db_block] getDbUnitsPerMicron]
+        set box [$iterm getBBox]
+        incr buffered
+        set tag [llength [[ord::get_db_block] getInsts]]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name $net] -buffer_name eco_pin_buffer_$tag \
+          -net_name eco_pin_net_$tag \
+          -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+        puts "eco: buffered [get_full_name $output] ($master)"
+      }
+      continue
+    }
+    set best $master
+    set best_drive $drive
+    foreach lib_cell [get_lib_cells */${kind}_*] {
+      set lib_cell_name [get_name $lib_cell]
+      if {[regexp {_(\d+)$} $lib_cell_name -> size] && [string equal ${kind}_$size $lib_cell_name]
+          && $size > $best_drive} {
+        set best $lib_cell_name
+        set best_drive $size
+      }
+    }
+    if {$best ne $master} {
+      replace_cell $cell [lindex [get_lib_cells */$best] 0]
+      puts "eco: $name $master -> $best"
+      incr upsized
+    } else {
+      # A driver that is already the strongest of its kind gets a buffer
+      # beside it for its whole net
+      set inst [[ord::get_db_block] findInst $name]
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      set micron [[ord::get_db_block] getDbUnitsPerMicron]
+      set box [$inst getBBox]
+      incr buffered
+      set tag [llength [[ord::get_db_block] getInsts]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $output]] \
+        -buffer_name eco_slew_buffer_$tag -net_name eco_slew_net_$tag \
+        -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+      puts "eco: buffered the output of $name ($master)"
+    }
+  }
+  puts "eco: $pins pins over their slew or capacitance limits, upsized $upsized and buffered $buffered of their [dict size $drivers] drivers"
+}
+
+# Time a routed database on its extracted parasitics
+if {$routed} {
+  route_extract $stage
+} else {
+  estimate_parasitics -placement
+}
+
+# Note each cell, its master and its place before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Track the nets that the edits touch
+# The incremental global route gives new guides to the nets whose pins the
+# edits change, and every other net keeps its guides, so that the detailed
+# router lays it again as before. It has to start before the edits: started
+# after them, it gave the changed nets no new guides.
+if {$routed} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Apply the edits
+# Without an edit script the ECO repairs what the extracted timing still
+# misses: slew and capacitance, then setup, then hold in both modes.
+set script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : ""}]
+if {$script ne ""} {
+  puts "eco: applying $script"
+  source $script
+} else {
+  puts "eco: repairing the remaining misses"
+  # repair_design is left out: on the partition's routed database it counted
+  # up to 17 loads on the bank address drivers, where sign-off counts at most
+  # 5, and it chained sg13g2_buf_1 cells into the branch loop for them
+  # (-0.182 ns).
+  # The drivers of slew and capacitance misses are upsized instead.
+  eco_upsize_electrical
+  # Buffer removal crashes on the extracted database (UnbufferMove).
+  repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN] -setup_margin [flow_env ECO_SETUP_MARGIN]
+  puts [format "eco: after repair, hold WNS %.3f ns fast, %.3f ns slow, in both modes" \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts [format "eco: after hold repair, slow-corner setup WNS %.3f ns" [sta::worst_slack -max -corner slow]]
+  repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
+  puts [format "eco: after repair, slow-corner setup WNS %.3f ns; fast-corner hold WNS %.3f ns" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+}
+
+# Legalize only new and resized cells
+# The repairs shift over a thousand unchanged cells by a site or a row to
+# make room, and the incremental global route does not follow a moved cell,
+# so its nets kept guides that missed its pins. Unchanged cells go back to
+# their places and are locked around detailed placement, then released.
+set locked {}
+set restored 0
+dict for {name place} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
+      && [[$inst getMaster] getName] eq [lindex $place 0]} {
+    if {[$inst getLocation] ne [lrange $place 1 2]} {
+      $inst setLocation {*}[lrange $place 1 2]
+      incr restored
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $restored unchanged cells moved back to their places"
+puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new, resized or not movable"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the repaired netlist again on the kept guides
+# The touched nets lose their wires and get new guides from the incremental
+# global route. The detailed router then routes every net that has guides,
+# and against wires left in place it started from 196,000 violations, so
+# every signal wire is removed and all nets are routed again on their guides.
+if {$routed} {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      # A moved cell's nets are not marked for the incremental route, so
+      # every pin of a new, resized or moved cell is connected again
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          $iterm disconnect
+          $iterm connect $net
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  # Every pin of a touched net must lie in one of its new guides
+  set stale 0
+  foreach net [dict values $touched] {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getBBox]
+      set inside 0
+      foreach box $boxes {
+        if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
+            && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        incr stale
+        puts "eco: [[$iterm getInst] getName] lies outside the guides of [$net getName]"
+        break
+      }
+    }
+  }
+  if {$stale > 0} {
+    error "eco: $stale touched nets have pins outside their guides"
+  }
+  set missing 0
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      incr missing
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: [dict size $touched] nets touched, $cleared signal nets cleared for routing, $missing without guides"
+  if {$missing > 0} {
+    error "eco: $missing signal nets have no global-route guides"
+  }
+  detailed_route -output_drc [file join $stage_dir drc.rpt] \
+    -droute_end_iter [flow_env ROUTE_END_ITER] -verbose 1
+  for {set round 1} {$round <= [flow_env ROUTE_ANTENNA_ROUNDS] && [route_antenna_nets $stage] > 0} {incr round} {
+    repair_antennas [flow_env ANTENNA_CELL] -iterations 5 -ratio_margin 10
+    check_placement -verbose
+    detailed_route -output_drc [file join $stage_dir drc_antenna_$round.rpt] \
+      -droute_end_iter [flow_env ROUTE_END_ITER] -verbose 1
+  }
+  puts "eco: detailed route left [drt::detailed_route_num_drvs] violations"
+}
+
+flow_save_stage $stage
+
+if {$routed} {
+  route_extract $stage
+} else {
+  estimate_parasitics -placement
+}
+flow_check_constraints
+flow_report_timing $stage
