@@ -47,10 +47,12 @@ set_output_delay {*}$control -min 0.0 $axi_outputs
 
 # Asynchronous resets
 # Bound the assertion and skip hold. In test mode the reset bypasses its
-# synchronizer and reaches every register from the pin.
+# synchronizer and reaches every register from the pin. The tester moves
+# both resets only between shift cycles, so each is bounded by one shift
+# period.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$control 0.0 [get_ports ctl_rst_n]
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 16.666 -from [get_ports ctl_rst_n]
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports ctl_rst_n]
 set_false_path -hold -from [get_ports ctl_rst_n]
