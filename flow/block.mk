@@ -12,7 +12,9 @@ export PLATFORM_DIR ?= $(CURDIR)/build/platform/ihp-sg13g2
 export BLOCK_BUILD_DIR := $(CURDIR)/build/$(BLOCK)
 export NUM_CORES ?= 4
 KIT_STAMP := $(PLATFORM_DIR)/.inputs.sha256
-TIME_LIMIT ?= 3600
+# Time limit of each tool run
+# The top's detailed route and its ECO each take about an hour and a half.
+TIME_LIMIT ?= 10800
 
 # Views that the flow loads
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
