@@ -29,14 +29,18 @@ if {$view eq "lef"} {
   # Obstruct each occupied layer over the whole outline
   # The bloated obstructions cover the core alone, but the block's own wires
   # also run in the margin round it, where the top's router would otherwise
-  # lay wires that touch them. On the pin layers the margin stays open on the
-  # sides that hold pins, so that the top can reach them. TopMetal1 keeps its
+  # lay wires that touch them. On the pin layers the margin of each side that
+  # holds pins is obstructed too, except for a slot at each pin that reaches
+  # from the edge to the pin's inner end, so that the top reaches a pin only
+  # straight from outside. With the whole margin open, the top's wires met
+  # the block's own in it (13 LVS faults and 87 shorts). TopMetal1 keeps its
   # own obstructions, which leave the supply pins free for the top's grid.
   set micron [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set pin_layers {}
   set pin_sides {}
+  set pin_boxes {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} {
       continue
@@ -52,6 +56,9 @@ if {$view eq "lef"} {
           if {$inside && $side ni $pin_sides} {
             lappend pin_sides $side
           }
+          if {$inside} {
+            dict lappend pin_boxes "$layer $side" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
         }
       }
     }
@@ -65,6 +72,52 @@ if {$view eq "lef"} {
       east {lset open_box 2 [$core xMax]}
     }
   }
+  # Cover a pin layer's margin on each pin side, less a slot at each pin
+  # that keeps the layer's spacing on both sides
+  proc pin_margin_boxes {layer} {
+    upvar die die core core pin_boxes pin_boxes
+    set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    set boxes {}
+    foreach side {west east} {
+      if {[dict exists $pin_boxes "$layer $side"]} {
+        error "abstract: pins on the $side side of $layer, where the margin has no slots"
+      }
+    }
+    foreach side {south north} {
+      set pins [lsort -integer -index 0 [expr {[dict exists $pin_boxes "$layer $side"] ? [dict get $pin_boxes "$layer $side"] : {}}]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      if {$side eq "south"} {
+        set outer [$die yMin]
+        set inner [$core yMin]
+        set depth [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+        lappend boxes [list [$die xMin] $depth [$die xMax] $inner]
+        set low $outer
+        set high $depth
+      } else {
+        set outer [$die yMax]
+        set inner [$core yMax]
+        set depth [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+        lappend boxes [list [$die xMin] $inner [$die xMax] $depth]
+        set low $depth
+        set high $outer
+      }
+      set x [$die xMin]
+      foreach pin $pins {
+        set slot_west [expr {[lindex $pin 0] - $spacing}]
+        if {$slot_west > $x} {
+          lappend boxes [list $x $low $slot_west $high]
+        }
+        set x [expr {max($x, [lindex $pin 2] + $spacing)}]
+      }
+      if {$x < [$die xMax]} {
+        lappend boxes [list $x $low [$die xMax] $high]
+      }
+    }
+    return $boxes
+  }
+
   set handle [open $output_dir/$design.lef]
   set text [read $handle]
   close $handle
@@ -81,8 +134,13 @@ if {$view eq "lef"} {
       append block_text $rectangles
       continue
     }
-    set box [expr {$layer in $pin_layers ? $open_box : [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]}]
-    append block_text [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $box {expr {double($value) / $micron}}]]
+    set boxes [list [expr {$layer in $pin_layers ? $open_box : [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]}]]
+    if {$layer in $pin_layers} {
+      lappend boxes {*}[pin_margin_boxes $layer]
+    }
+    foreach box $boxes {
+      append block_text [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $box {expr {double($value) / $micron}}]]
+    }
     incr widened
   }
   append block_text "  END\n"
