@@ -34,14 +34,17 @@ export ECO_SETUP_MARGIN ?= 0.02
 export ECO_HOLD_MARGIN ?= 0.02
 ECO_FIRST_HOLD_MARGIN ?= 0.08
 ECO_SECOND_HOLD_MARGIN ?= 0.06
+# The top's second round first drives the far sinks of its long clock nets
+# from a buffer of their own, for the clock slew limit.
+ECO2_SCRIPT ?= $(if $(filter fsc_top,$(BLOCK)),$(FLOW_DIR)/fsc_top/clock_slew.tcl)
 
 # Fill and GDS settings
 # The kit's decap cells break Metal1 spacing next to routed wires, so the rows
 # take plain fill only.
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# The partition's finished layout comes from its second ECO round and the
-# top's from its first. Each round keeps every unchanged net's guides.
-export FINISH_FROM ?= $(if $(filter fsc_partition,$(BLOCK)),eco2,eco)
+# The finished layout comes from the second ECO round. Each round keeps
+# every unchanged net's guides.
+export FINISH_FROM ?= eco2
 STREAM_GDS = timeout $(TIME_LIMIT) klayout -zz -r $(CURDIR)/scripts/stream_gds.py \
   -rd def=$(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).def -rd top=$(DESIGN_NAME) \
   -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
@@ -70,7 +73,8 @@ $(ROUTE_DB): $(GROUTE_DB) $(BLOCK_BUILD_DIR)/route/inputs.sha256
 	$(call openroad_stage,route)
 
 # Two ECO rounds on the routed database repair what extraction still shows,
-# or apply ECO_SCRIPT when one is given.
+# each after the edits of its script when one is given (ECO_SCRIPT for the
+# first round, ECO2_SCRIPT for the second).
 $(ECO_DB): export NUM_CORES := $(ROUTE_THREADS)
 $(ECO_DB): export ECO_FROM := route
 $(ECO_DB): export ECO_STAGE := eco
@@ -83,7 +87,8 @@ $(ECO2_DB): export NUM_CORES := $(ROUTE_THREADS)
 $(ECO2_DB): export ECO_FROM := eco
 $(ECO2_DB): export ECO_STAGE := eco2
 $(ECO2_DB): export ECO_HOLD_MARGIN := $(ECO_SECOND_HOLD_MARGIN)
-$(eval $(call stage_inputs,eco2,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/eco.tcl $(ROUTE_SCRIPTS) $(ECO_SCRIPT)))
+$(ECO2_DB): export ECO_SCRIPT := $(ECO2_SCRIPT)
+$(eval $(call stage_inputs,eco2,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/eco.tcl $(ROUTE_SCRIPTS) $(ECO2_SCRIPT)))
 $(ECO2_DB): $(ECO_DB) $(BLOCK_BUILD_DIR)/eco2/inputs.sha256
 	$(call openroad_stage,eco2,eco)
 

@@ -112,33 +112,33 @@ if {$routed} {
   global_route -start_incremental
 }
 
-# Apply the edits
-# Without an edit script the ECO repairs what the extracted timing still
-# misses: slew and capacitance, then setup, then hold in both modes.
+# Apply the edits, then repair
+# An edit script, when one is given, runs first. The ECO then repairs what
+# the extracted timing still misses: slew and capacitance, then setup, then
+# hold in both modes.
 set script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : ""}]
 if {$script ne ""} {
   puts "eco: applying $script"
   source $script
-} else {
-  puts "eco: repairing the remaining misses"
-  # repair_design is left out: on the partition's routed database it counted
-  # up to 17 loads on the bank address drivers, where sign-off counts at most
-  # 5, and it chained sg13g2_buf_1 cells into the branch loop for them
-  # (-0.182 ns).
-  # The drivers of slew and capacitance misses are upsized instead.
-  eco_upsize_electrical
-  # Buffer removal crashes on the extracted database (UnbufferMove).
-  repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN] -setup_margin [flow_env ECO_SETUP_MARGIN]
-  puts [format "eco: after repair, hold WNS %.3f ns fast, %.3f ns slow, in both modes" \
-    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  puts [format "eco: after hold repair, slow-corner setup WNS %.3f ns" [sta::worst_slack -max -corner slow]]
-  repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
-  puts [format "eco: after repair, slow-corner setup WNS %.3f ns; fast-corner hold WNS %.3f ns" \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
+puts "eco: repairing the remaining misses"
+# repair_design is left out: on the partition's routed database it counted
+# up to 17 loads on the bank address drivers, where sign-off counts at most
+# 5, and it chained sg13g2_buf_1 cells into the branch loop for them
+# (-0.182 ns).
+# The drivers of slew and capacitance misses are upsized instead.
+eco_upsize_electrical
+# Buffer removal crashes on the extracted database (UnbufferMove).
+repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN] -setup_margin [flow_env ECO_SETUP_MARGIN]
+puts [format "eco: after repair, hold WNS %.3f ns fast, %.3f ns slow, in both modes" \
+  [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "eco: after hold repair, slow-corner setup WNS %.3f ns" [sta::worst_slack -max -corner slow]]
+repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
+puts [format "eco: after repair, slow-corner setup WNS %.3f ns; fast-corner hold WNS %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Legalize only new and resized cells
 # The repairs shift over a thousand unchanged cells by a site or a row to
