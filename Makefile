@@ -149,10 +149,10 @@ early-top: synth-top
 # Continuous integration
 ci: ci-signoff ci-flow
 
-# The bench passes, so the mutation check runs on every landing too
+# The RTL is frozen, so coverage and the mutation check run on every landing
 ci-signoff:
-	$(SIGNOFF) signoff/fsc_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
-	$(SIGNOFF) signoff/fsc_partition.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_partition
+	$(SIGNOFF) signoff/fsc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
+	$(SIGNOFF) signoff/fsc_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_partition
 
 ci-flow: check-withdrawn-selftest place-partition check-floorplan check-floorplan-selftest \
          synth-top check-withdrawn early-partition early-top \
