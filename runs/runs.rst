@@ -15,17 +15,23 @@ partition, 12 slots       b76b15a  global placement -0.022   -0.022   -0.222   -
 top                       6267d57  global placement +0.201   0.000    -0.378   --        --    304,237      `top_placement.rst`_
 partition, first route    5977c14  sign-off         -3.707   -262.5   +0.031   412       15    241,930      `partition_first_signoff.rst`_
 partition, 90 um channel  c5b65a8  global route     -0.555   --       --       0         --    211,075      `partition_channel_floorplan.rst`_
-top, first route          63f6b9d  detailed route   -1.929   -26.789  +0.040   0         0     367,450      `top_first_route.rst`_
+top, first route          63f6b9d  detailed route   -1.929   -26.789  +0.040   not read  0     367,450      `top_first_route.rst`_
 partition, 90 um, routed  8856533  detailed route   -1.453   -65.959  -0.122   0         0     246,956      `partition_branch_loop.rst`_
 partition, sign-off       740bfe8  sign-off         +0.316   0.000    -0.139   6         0     258,019      `partition_branch_loop.rst`_
 partition, clock M4-M5    e08fe07  sign-off         +0.132   0.000    -0.161   3         0     255,642      `partition_branch_loop.rst`_
 top, second pass          6db2e9e  clock tree       -0.334   -0.673   +0.030   --        --    --           `top_second_pass.rst`_
 partition, two ECO rounds 1b3281d  sign-off         +0.113   0.000    +0.062   3         0     262,458      `partition_eco.rst`_
-top, buffers at east end  fcc3ce9  global route     -1.962   -8.378   -0.006   0         --    391,665      `top_third_pass.rst`_
-top, routing capped       59b7058  sign-off         -0.681   -0.785   -0.051   0         3315  391,665      `top_third_pass.rst`_
+top, buffers at east end  fcc3ce9  global route     -1.962   -8.378   -0.006   not read  --    391,665      `top_third_pass.rst`_
+top, routing capped       59b7058  sign-off         -0.681   -0.785   -0.051   8,186 (a) 3315  391,665      `top_third_pass.rst`_
+top, channels open        daa5ab0  sign-off         +0.147   0.000    +0.011   0         79    393,950      `top_fourth_pass.rst`_
+top, pin slots, two ECOs  6e3ed60  sign-off         +0.232   0.000    +0.068   0         0     393,957      `top_fourth_pass.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
-Hold is not repaired before the clock tree. The routed row gives the
+Hold is not repaired before the clock tree. The top's global-route overflow
+was not read before commit e6e5e01: FastRoute prints its overflow table only
+when verbose, and the flow took the missing figure for 0. (a) is the count of
+overflowing gcell edges in that run's congestion report, most of them on AXI
+wires across ``u_part0`` and ``u_part1``. The routed row gives the
 sign-off command's figures with extracted parasitics; its overflow is the
 route stage's global-route overflow. The routed top's figures come from the
 flow's own extraction, not from a sign-off run, and its DRC column is the
@@ -47,3 +53,4 @@ which set ``TONE_SLOTS``, is recorded in `first_synthesis.rst`_.
 .. _top_second_pass.rst: top_second_pass.rst
 .. _partition_eco.rst: partition_eco.rst
 .. _top_third_pass.rst: top_third_pass.rst
+.. _top_fourth_pass.rst: top_fourth_pass.rst

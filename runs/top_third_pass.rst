@@ -205,3 +205,17 @@ of ``u_part0``, where the partition's abstract obstructs every layer below
 TopMetal1. They match the global route's detours over the partitions seen
 before the channels were opened, and are the first place to look for the
 shorts and the LVS faults at the partitions' edges.
+
+Correction
+----------
+
+The global-route overflow figures of 0 in this record were not read from
+the router. FastRoute prints its overflow table only when verbose, and the
+flow took the missing figure for 0 while GRT-0115 warned of congestion. The
+congestion report of the run behind the sign-off layout listed 8,186
+overflowing gcell edges, most on AXI wires across ``u_part0`` and
+``u_part1``, and opening the channels had not added capacity, because a
+region adjustment only lowers it further. `top_fourth_pass.rst`_ gives the
+corrected route.
+
+.. _top_fourth_pass.rst: top_fourth_pass.rst
