@@ -72,48 +72,29 @@ if {$view eq "lef"} {
       east {lset open_box 2 [$core xMax]}
     }
   }
-  # Cover a pin layer's margin on each pin side, less a slot at each pin
-  # that keeps the layer's spacing on both sides
+  # Cover a pin layer's south margin, less a slot at each pin that keeps the
+  # layer's spacing on both sides
   proc pin_margin_boxes {layer} {
     upvar die die core core pin_boxes pin_boxes
-    set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
-    set boxes {}
-    foreach side {west east} {
+    foreach side {north west east} {
       if {[dict exists $pin_boxes "$layer $side"]} {
         error "abstract: pins on the $side side of $layer, where the margin has no slots"
       }
     }
-    foreach side {south north} {
-      set pins [lsort -integer -index 0 [expr {[dict exists $pin_boxes "$layer $side"] ? [dict get $pin_boxes "$layer $side"] : {}}]]
-      if {[llength $pins] == 0} {
-        continue
+    set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    set pins [lsort -integer -index 0 [dict get $pin_boxes "$layer south"]]
+    set depth [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+    set boxes [list [list [$die xMin] $depth [$die xMax] [$core yMin]]]
+    set x [$die xMin]
+    foreach pin $pins {
+      set slot_west [expr {[lindex $pin 0] - $spacing}]
+      if {$slot_west > $x} {
+        lappend boxes [list $x [$die yMin] $slot_west $depth]
       }
-      if {$side eq "south"} {
-        set outer [$die yMin]
-        set inner [$core yMin]
-        set depth [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
-        lappend boxes [list [$die xMin] $depth [$die xMax] $inner]
-        set low $outer
-        set high $depth
-      } else {
-        set outer [$die yMax]
-        set inner [$core yMax]
-        set depth [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
-        lappend boxes [list [$die xMin] $inner [$die xMax] $depth]
-        set low $depth
-        set high $outer
-      }
-      set x [$die xMin]
-      foreach pin $pins {
-        set slot_west [expr {[lindex $pin 0] - $spacing}]
-        if {$slot_west > $x} {
-          lappend boxes [list $x $low $slot_west $high]
-        }
-        set x [expr {max($x, [lindex $pin 2] + $spacing)}]
-      }
-      if {$x < [$die xMax]} {
-        lappend boxes [list $x $low [$die xMax] $high]
-      }
+      set x [expr {max($x, [lindex $pin 2] + $spacing)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend boxes [list $x [$die yMin] [$die xMax] $depth]
     }
     return $boxes
   }
@@ -150,7 +131,7 @@ if {$view eq "lef"} {
   set handle [open $output_dir/$design.lef w]
   puts -nonewline $handle [string replace $text $first $last $block_text]
   close $handle
-  puts "abstract: obstructed $widened metal layers over the outline, pin layers [join $pin_layers { }] open on the [join $pin_sides { }] side"
+  puts "abstract: obstructed $widened metal layers over the outline, pin layers [join $pin_layers { }] slotted at the pins on the [join $pin_sides { }] side"
   set supply_pins 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
