@@ -43,6 +43,16 @@ is the sign-off DRC count (the router left 3 shorts). Rows from the sign-off
 row on use the wire capacitance calibrated to extraction. The first synthesis,
 which set ``TONE_SLOTS``, is recorded in `first_synthesis.rst`_.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 740bfe8, the last commit that changed it. Both
+levels' sign-off runs on it pass the bench, gate-level simulation of both
+netlists from three random starts and from all ones, equivalence, 100% line
+and branch coverage, and the mutant bars (partition at 7f5524e, top at
+27ed34a). A later RTL change needs a reason from a report, a review or a
+failing test. CI runs the coverage check from commit 27ed34a on.
+
 .. _partition_placement.rst: partition_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _first_synthesis.rst: first_synthesis.rst

@@ -256,3 +256,12 @@ and the partition's at 7f5524e) passes in both modes at both corners:
 
 Not checked here: the stricter antenna deck of the kit's rules, which
 sign-off does not run, and a rebuild of both levels from a clean checkout.
+
+A confirming run without ``--record`` (commit 031b8c0, same layout) gave
+**SIGNOFF PASS** with 31 checks passing, its ``record`` check within 2% of
+the figures recorded above:
+
+.. code-block:: text
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS fsc_top: 31 passed; not applicable: frozen, rebuilt, faults

@@ -17,44 +17,61 @@ program pair (lower) in the west column, each pair facing across its channel,
 above the port band that holds the result registers, with every port on the
 south edge.
 
+![Signed-off top](runs/fsc_top_route.png)
+
+The top (layout of commit 6e3ed60): the four partitions as outlines around
+the central strip, the AXI wires in the north channel and the scan wires in
+the south one.
+
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commit given.
 Figures that rest on the partition's abstract views or on estimated
-parasitics are estimates. Both levels' sign-off figures are recorded in `runs/signoff.csv`, which
-`signoff run ... --record` writes.
+parasitics are estimates. Both levels' sign-off figures are recorded in
+`runs/signoff.csv`, which `signoff run ... --record` writes. The partition's
+layout was made at commit 1b3281d, and its sign-off run was repeated on the
+current bench at commit 7f5524e.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | `signoff run` (partition), bench run `test=workload`, 1b3281d |
+| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | partition sign-off run, bench run `test=workload`, 7f5524e |
 | Feedforward latency | at most 10 cycles | 10 cycles taken, 9 untaken | same run, `test=feedforward` |
-| Bench runs | all pass | 12 of 12 runs, both levels | same run; top: `signoff --only bench`, d93d478 |
-| Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | partition sign-off run, 1b3281d; top `--only mutants`, 8856533 |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | partition sign-off run, 1b3281d; top `--only coverage`, 8856533 |
-| Partition setup, routed | WNS 0 or better | +0.113 ns | partition sign-off run, 1b3281d |
+| Bench runs | all pass | 12 of 12 runs at both levels, and 24 of 24 gate-level runs on each level's two netlists | partition sign-off run, 7f5524e; top sign-off run, 27ed34a |
+| Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | same runs |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | same runs |
+| Partition setup, routed | WNS 0 or better | +0.113 ns | partition sign-off run, 7f5524e |
 | Partition hold, routed | 0 or better | +0.062 ns (fast corner) | same run |
 | Partition routing, DRC and LVS | clean | clean | same run |
 | Partition port skew | at most 0.5 ns | 0.320 ns (slow corner, 1,597 port registers) | same run |
 | Partition slew and capacitance | within the cells' limits | no pin over | same run |
 | Partition power and static IR drop | IR drop 1.5% | 8.63 mW, 0.14% (1.67 mV) | same run |
-| Top setup, slow corner | WNS 0 or better | -0.681 ns (1 endpoint, readout capture to the latest-result register); routing capped at eight rounds | top sign-off run without DRC, 59b7058 |
-| Top hold | 0 or better | -0.051 ns at the fast corner (72 endpoints, partition 3's descriptors into the crossbar's input buffers) | same run |
-| Flat timing on sign-off outputs | no negative slack | setup -0.681 ns (func) and -1.836 ns (shift) at the slow corner; hold -0.132 ns (slow), -0.043 ns (fast) | `make flat-timing`, 59b7058 top and 1b3281d partition |
-| clk and ctl_clk mean insertion delay | equal | 0.097 ns apart (slow), 0.076 ns (fast) | `flow/fsc_top/clock.tcl`, fcc3ce9 |
+| Top setup, slow corner | WNS 0 or better | +0.232 ns (`gen_ready_i[5]` to a crossbar buffer's clock gate) | top sign-off run, 27ed34a |
+| Top hold | 0 or better | +0.068 ns at the fast corner (`u_part3` descriptor to the crossbar's input buffer) | same run |
+| Top recovery in shift mode | 0 or better | +29.7 ns against one shift period | same run |
+| Top routing, antenna, DRC and LVS | clean | clean (0 router violations, 0 antenna nets, 0 DRC violations, LVS matched) | same run |
+| Top port skew | at most 0.5 ns | 0.298 ns (clk, slow corner, 942 port registers), 0.105 ns (ctl_clk) | same run |
+| Top clock slew | at most 150 ps at typical | 125.5 ps | same run |
+| Top slew and capacitance | within the cells' limits | no pin over (worst slew 2.464 ns against 2.507 ns) | same run |
+| Top power and static IR drop | IR drop 1.5% | 46.55 mW, 0.65% on VSS, 0.19% on VDD (the partitions' own drop of 0.14% comes on top) | same run |
+| Flat timing on sign-off outputs | no negative slack | setup +0.265 ns and hold +0.224 ns at the slow corner, setup +2.072 ns and hold +0.062 ns at the fast corner, in both modes | `make flat-timing`, 27ed34a top and 7f5524e partition |
+| clk and ctl_clk mean insertion delay | equal | 0.097 ns apart (slow), 0.076 ns (fast) | top clock stage log, 6e3ed60 |
 | Partition utilization | 52 +/- 1.5% | 50.9% placed, 54.2% after routing and ECO | `make check-floorplan`, ba42872; sign-off run, 1b3281d |
 | Outline aspect | at most 1.4:1 | partition 1.06:1 (1,236.5 x 1,168.0 um), top 1.13:1 (2,533.4 x 2,865.2 um) | `make check-floorplan`, top floorplan log, 6db2e9e |
 | Channels between partitions | at most 40 um | 39.84 um | top floorplan log, 6db2e9e |
 | Withdrawn SRAM shapes | none in any view or netlist | none in 339 files | `make check-withdrawn`, fcc3ce9 |
-| Scan chains | every chain shifts | 4 of 4 in the signed-off partition (2,006 flops); 16 of 16 through the partitions in the top's global-route database (10,685 flops) | `make scan-shift-partition`, `make scan-shift-top`, fcc3ce9 |
+| Scan chains | every chain shifts | 4 of 4 in the signed-off partition (2,006 flops); 16 of 16 through the partitions in the top's finished database (10,685 flops) | `make scan-shift-partition`, fcc3ce9; `make scan-shift-top`, 27ed34a |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state`, ba42872 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fsc_partition.toml --record`, 1b3281d |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; gatesim, routing, antenna, DRC (571 spacing and TopMetal1 violations), LVS and slack fail; crossings, clocks and electrical are open (crossings passes once its stale entry is dropped) | `signoff run signoff/fsc_top.toml --record`, 59b7058 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fsc_partition.toml --record`, 7f5524e |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/fsc_top.toml`, 031b8c0, on the layout of 6e3ed60; figures recorded by the `--record` run at 27ed34a |
 
 ## Status
 
-The partition passes sign-off (SIGNOFF PASS, commit 1b3281d). The top fails
-it (commit 59b7058), and RTL freeze is not declared, because the top's
-gate-level simulation has found a power-up fault that is not yet located.
+The partition passes sign-off (SIGNOFF PASS, commit 7f5524e, on the layout of
+commit 1b3281d). The top passes it too (SIGNOFF PASS, commit 031b8c0, on the
+layout of commit 6e3ed60). The RTL is frozen at commit 740bfe8: it has not
+changed since, both levels' benches pass on the RTL and on both netlists from
+random register values, equivalence and coverage pass, and `make ci` runs
+coverage and the mutation check on every landing.
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -63,44 +80,36 @@ for measurement results, loads refused per partition, resets synchronized on
 assertion), the self-checking bench (twelve runs at both levels, every
 control mutant caught), the kit set-up with the withdrawn-shape check, the
 constraints of both modes at both levels, the scan shift, four-state and
-flat timing scripts with their self-tests, and the partition to GDS with its
-sign-off. Two ECO rounds on the routed partition repair its hold, port skew,
+flat timing scripts with their self-tests, and both levels to GDS with their
+sign-off. Two ECO rounds on each routed level repair its hold, port skew,
 slew and capacitance misses while every unchanged net keeps its global-route
-guides (runs/partition_eco.rst).
+guides (runs/partition_eco.rst). The top routes with no global-route overflow
+and no router violation since its channels' vertical layers were opened
+(runs/top_fourth_pass.rst).
 
-Open, with each miss listed in `signoff/pending`:
+Open:
 
-- The top's gate-level simulation fails with one of three seeds of random
-  initial register values in each netlist: after reset, register reads and
-  descriptors differ from the bench's. The RTL bench and equivalence pass,
-  so a register's power-up value survives the reset sequence somewhere. Not
-  yet located (runs/top_third_pass.rst).
-- The top's detailed route does not converge: after ten rounds 2,837
-  violations were left, mostly shorts on Metal3, Metal5 and TopMetal1, and
-  the count fell by about 100 a round. The sign-off run is therefore on a
-  layout whose routing was capped at eight rounds, with 3,315 violations,
-  205 antenna nets, 51 LVS shorts and 1,249 wires across the partitions'
-  edges left in.
-- Top timing: setup -0.681 ns (readout capture to the latest-result
-  register), hold -0.051 ns at the fast corner (partition 3's descriptors
-  into the crossbar's input buffers, which now sit beside its pins), and
-  recovery -2.21 ns in shift mode from `rst_n`; 34 slew and 3 capacitance
-  misses; clock slew 180 ps against 150 ps on 2 pins. Flat timing on the
-  sign-off outputs agrees on setup and reads hold -0.132 ns at the slow
-  corner on readout inputs.
-- The top's DRC finds 571 violations in its own wiring (Metal2 to Metal5
-  spacing, TopMetal1 width and spacing, TopVia1), from the capped routing.
-- `make signoff` has not been run from a clean checkout, and CI does not
-  run coverage yet, since RTL freeze is not declared.
-- The ECO rounds' hold margins are set in `flow/route.mk`, which the stages'
-  content stamps do not cover, so a change to them alone does not redo the
-  ECO stages.
+- `make signoff` has not been run from a clean checkout. The partition's
+  layout comes from the flow of commit 1b3281d. The routing procedures that
+  it shares with the top have changed since (the global route's overflow
+  check and the shared ECO script), so a clean run routes the partition
+  again with them. Their steps for the partition are unchanged, but that run
+  has not been made.
+- The ECO rounds' hold margins and the top's second-round script are set in
+  `flow/route.mk`, which the stages' content stamps do not cover, so a change
+  to them alone does not redo the ECO stages.
 - One partition mutant survives: a slot's waiting flag that is never reset
   cannot be seen in functional mode, because a take always sets the flag and
   the slot's clock runs only while it is taken or busy.
 - The generator port registers sit in an array about 350 um deep, not within
   50 um of their pins as planned, because their area does not fit a 50 um
-  band (runs/top_placement.rst).
+  band (runs/top_placement.rst). The AXI output registers sit in the strip,
+  about 1.2 mm from their pins in the north channel, with repeaters between,
+  and not near the pins as planned. Their port budgets are met.
+- A gate-level simulation that starts in reset, with random register values,
+  needs a reset edge: the reset synchronizers' stages can start low, and a
+  clock-gated register then sees neither a clock nor a reset edge. The bench
+  therefore releases both resets for eight cycles before asserting them.
 
 ## Building and testing
 
@@ -111,7 +120,7 @@ platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks at both levels, the partition flow through placement, the early sign-off runs, the floorplan, withdrawn-shape, scan shift and four-state checks with their self-tests |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement, the early sign-off runs, the floorplan, withdrawn-shape, scan shift and four-state checks with their self-tests |
 | `make kit` | the run-time copy of the platform without the withdrawn shapes |
 | `make place-partition` | synthesis, floorplan, power grid, scan and placement of the partition |
 | `make place-top` | the same for the top, on the partition's abstract views |
