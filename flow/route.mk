@@ -6,7 +6,7 @@ ECO_DB := $(BLOCK_BUILD_DIR)/eco/$(DESIGN_NAME).odb
 ECO2_DB := $(BLOCK_BUILD_DIR)/eco2/$(DESIGN_NAME).odb
 FINISH_DB := $(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).odb
 FINISH_GDS := $(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).gds
-ROUTE_SCRIPTS := $(FLOW_SCRIPTS) $(FLOW_DIR)/lib/route.tcl
+ROUTE_SCRIPTS := $(FLOW_SCRIPTS) $(FLOW_DIR)/lib/route.tcl $(FLOW_DIR)/route.mk
 
 # Routing settings
 # Thread counts are fixed so that a run repeats.

@@ -95,9 +95,10 @@ Open:
   check and the shared ECO script), so a clean run routes the partition
   again with them. Their steps for the partition are unchanged, but that run
   has not been made.
-- The ECO rounds' hold margins and the top's second-round script are set in
-  `flow/route.mk`, which the stages' content stamps do not cover, so a change
-  to them alone does not redo the ECO stages.
+- The routing stages' content stamps cover `flow/route.mk`, which holds their
+  settings (rounds, margins, the second ECO round's script), but not a
+  setting given on make's command line. A stage run with such a setting is
+  not redone when the setting is dropped.
 - One partition mutant survives: a slot's waiting flag that is never reset
   cannot be seen in functional mode, because a take always sets the flag and
   the slot's clock runs only while it is taken or busy.
