@@ -254,8 +254,17 @@ and the partition's at 7f5524e) passes in both modes at both corners:
   flat-timing: shift slow_1p08V_125C PASS setup WNS 14.178 TNS 0.000, hold WNS 0.224 TNS 0.000, boundary setup 15.685 hold 0.342, partition skew -0.616 ns
   flat-timing: shift fast_1p32V_m40C PASS setup WNS 17.110 TNS 0.000, hold WNS 0.062 TNS 0.000, boundary setup 17.603 hold 0.089, partition skew -0.251 ns
 
-Not checked here: the stricter antenna deck of the kit's rules, which
-sign-off does not run, and a rebuild of both levels from a clean checkout.
+Not checked here: a rebuild of both levels from a clean checkout.
+
+A stricter copy of the kit's antenna deck, which gives no credit to small
+diodes, was run on the finished GDS as a probe (KLayout, 15 minutes, not a
+project check). It flags six gates. Four lie between 200 and 212 against the
+limit of 200. Two lie over 220: the hold buffer ``hold17114``
+(``sg13g2_dlygate4sd3_1``, ratio 739 on Metal4 and up) beside the crossbar's
+input buffers, and ``result_value[126]`` (ratio 225). The hold buffer was
+added by repair after the global route stage had put its diodes beside the
+gates that the partitions drive, so it has none of its own. Sign-off's
+antenna check and the router's pass both nets.
 
 A confirming run without ``--record`` (commit 031b8c0, same layout) gave
 **SIGNOFF PASS** with 31 checks passing, its ``record`` check within 2% of

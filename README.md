@@ -99,6 +99,12 @@ Open:
   settings (rounds, margins, the second ECO round's script), but not a
   setting given on make's command line. A stage run with such a setting is
   not redone when the setting is dropped.
+- A stricter copy of the kit's antenna deck, run on the top's GDS as a probe,
+  flags two gates over a ratio of 220 (limit 200) that sign-off passes: a
+  hold buffer that repair added on a partition-driven net after the diodes
+  were placed (ratio 739), and one latest-result register (225)
+  (runs/top_fourth_pass.rst). The ECO does not yet put diodes beside the
+  gates that it adds on partition-driven nets.
 - One partition mutant survives: a slot's waiting flag that is never reset
   cannot be seen in functional mode, because a take always sets the flag and
   the slot's clock runs only while it is taken or busy.
