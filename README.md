@@ -48,7 +48,7 @@ current bench at commit 7f5524e.
 | Top setup, slow corner | WNS 0 or better | +0.232 ns (`gen_ready_i[5]` to a crossbar buffer's clock gate) | top sign-off run, 27ed34a |
 | Top hold | 0 or better | +0.068 ns at the fast corner (`u_part3` descriptor to the crossbar's input buffer) | same run |
 | Top recovery in shift mode | 0 or better | +29.7 ns against one shift period | same run |
-| Top routing, antenna, DRC and LVS | clean | clean (0 router violations, 0 antenna nets, 0 DRC violations, LVS matched) | same run |
+| Top routing, antenna, DRC and LVS | clean | clean (0 router violations, 0 antenna nets, 0 DRC violations, LVS matched); a stricter antenna probe flags two gates (see Status) | same run |
 | Top port skew | at most 0.5 ns | 0.298 ns (clk, slow corner, 942 port registers), 0.105 ns (ctl_clk) | same run |
 | Top clock slew | at most 150 ps at typical | 125.5 ps | same run |
 | Top slew and capacitance | within the cells' limits | no pin over (worst slew 2.464 ns against 2.507 ns) | same run |
