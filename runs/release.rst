@@ -1,0 +1,39 @@
+Release run from a clean checkout
+=================================
+
+``make signoff`` was run in a fresh clone of commit d6f1320, with its
+``build`` linked to an empty folder, on 8 threads. It rebuilt the kit's
+run-time copy, both levels from synthesis to GDS, ran the sign-off command at
+the partition and then at the top, and ran the project's own checks. It took
+137 minutes and passed every step:
+
+.. code-block:: text
+
+  kit                    PASS
+  partition-gds          PASS
+  partition-views        PASS
+  top-gds                PASS
+  signoff-partition      PASS
+  signoff-top            PASS
+  check-withdrawn        PASS
+  check-floorplan        PASS
+  check-floorplan-top    PASS
+  scan-shift-partition   PASS
+  scan-shift-top         PASS
+  four-state             PASS
+  flat-timing            PASS
+
+The rebuilt partition gave the same sign-off figures as the layout of
+commit 1b3281d (setup +0.113 ns, hold +0.062 ns, 262,458 um2 of cells), and
+the rebuilt top the same as the layout of 6e3ed60 (setup +0.232 ns, hold
++0.068 ns). Both sign-off runs ended in SIGNOFF PASS, their record checks
+within 2% of ``signoff.csv``:
+
+.. code-block:: text
+
+  SIGNOFF PASS fsc_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+  SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check had nothing to compare in the clone, whose folder has no
+locked limits beside it. In the project's own folder it passes at both
+levels (runs at 7f5524e and 031b8c0).

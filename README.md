@@ -62,13 +62,16 @@ current bench at commit 7f5524e.
 | Scan chains | every chain shifts | 4 of 4 in the signed-off partition (2,006 flops); 16 of 16 through the partitions in the top's finished database (10,685 flops) | `make scan-shift-partition`, fcc3ce9; `make scan-shift-top`, 27ed34a |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state`, ba42872 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fsc_partition.toml --record`, 7f5524e |
+| Release run from a clean checkout | every step passes | 13 of 13 steps pass, both levels SIGNOFF PASS | `make signoff`, d6f1320 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/fsc_top.toml`, 031b8c0, on the layout of 6e3ed60; figures recorded by the `--record` run at 27ed34a |
 
 ## Status
 
 The partition passes sign-off (SIGNOFF PASS, commit 7f5524e, on the layout of
 commit 1b3281d). The top passes it too (SIGNOFF PASS, commit 031b8c0, on the
-layout of commit 6e3ed60). The RTL is frozen at commit 740bfe8: it has not
+layout of commit 6e3ed60). `make signoff` from a clean checkout of commit
+d6f1320 rebuilt both levels to the same figures and passed every step
+(runs/release.rst). The RTL is frozen at commit 740bfe8: it has not
 changed since, both levels' benches pass on the RTL and on both netlists from
 random register values, equivalence and coverage pass, and `make ci` runs
 coverage and the mutation check on every landing.
@@ -89,12 +92,6 @@ and no router violation since its channels' vertical layers were opened
 
 Open:
 
-- `make signoff` has not been run from a clean checkout. The partition's
-  layout comes from the flow of commit 1b3281d. The routing procedures that
-  it shares with the top have changed since (the global route's overflow
-  check and the shared ECO script), so a clean run routes the partition
-  again with them. Their steps for the partition are unchanged, but that run
-  has not been made.
 - The routing stages' content stamps cover `flow/route.mk`, which holds their
   settings (rounds, margins, the second ECO round's script), but not a
   setting given on make's command line. A stage run with such a setting is
