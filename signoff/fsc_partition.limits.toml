@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: the core at 52% utilization of the signed-off
+# standard cells (without fill) and the four SRAMs, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 1520000

@@ -74,3 +74,9 @@ min = 480.0
 [[goal]]
 figure = "bench_ff_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: four partitions at their 52% outline, one plain
+# channel of at most 40 um, the central strip and the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 7620000
