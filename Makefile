@@ -13,7 +13,7 @@ SIGNOFF := timeout 3600 signoff run
         synth-partition synth-top floorplan-partition pdn-partition place-partition \
         clock-partition abstract-partition eco-partition views-top floorplan-top pdn-top place-top \
         clock-top groute-top route-top finish-top signoff-top \
-        check-floorplan check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest \
+        check-floorplan check-floorplan-placed check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest \
         pictures early-partition early-top ci ci-signoff ci-flow
 
 # Run-time platform
@@ -120,8 +120,11 @@ abstract-partition: $(KIT_STAMP)
 eco-partition: $(KIT_STAMP)
 	$(BLOCK_MAKE) BLOCK=fsc_partition eco
 
-# Floorplan and scan targets of the placed partition
-check-floorplan: place-partition
+# Floorplan and scan targets of the partition, placed and finished
+check-floorplan: check-floorplan-placed
+	$(BLOCK_MAKE) BLOCK=fsc_partition check-floorplan-finished
+
+check-floorplan-placed: place-partition
 	$(BLOCK_MAKE) BLOCK=fsc_partition check-floorplan
 
 check-floorplan-selftest: place-partition
@@ -154,7 +157,7 @@ ci-signoff:
 	$(SIGNOFF) signoff/fsc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 	$(SIGNOFF) signoff/fsc_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_partition
 
-ci-flow: check-withdrawn-selftest place-partition check-floorplan check-floorplan-selftest \
+ci-flow: check-withdrawn-selftest place-partition check-floorplan-placed check-floorplan-selftest \
          synth-top check-withdrawn early-partition early-top \
          four-state four-state-selftest scan-shift-partition scan-shift-selftest
 

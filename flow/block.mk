@@ -151,17 +151,24 @@ CHECK_SCRIPT ?= scripts/check_floorplan.tcl
 CHECK_FLOORPLAN = timeout 600 openroad -no_init -no_splash -exit $(CURDIR)/$(CHECK_SCRIPT) 2>&1 \
   | awk '/^check_floorplan:|ERROR|Error/ { print; fflush() }'
 
-.PHONY: check-floorplan check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-finished check-floorplan-selftest
 
 check-floorplan: $(PLACE_DB) $(CHECK_SCRIPT)
-	CHECK_DB=$(PLACE_DB) $(CHECK_FLOORPLAN)
+	CHECK_DB=$(PLACE_DB) CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+# The finished database is checked as it stands, so that the check never
+# starts the routing stages
+CHECK_FINISHED_DB ?= $(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).odb
+check-floorplan-finished: $(CHECK_SCRIPT)
+	@if [ ! -f $(CHECK_FINISHED_DB) ]; then echo "check_floorplan: FAIL no $(CHECK_FINISHED_DB)"; exit 1; fi
+	CHECK_DB=$(CHECK_FINISHED_DB) CHECK_STAGE=finished $(CHECK_FLOORPLAN)
 
 check-floorplan-selftest: $(PLACE_DB) $(CHECK_SCRIPT)
 	@mkdir -p $(SELFTEST_DIR)
 	TURN_FROM=$(PLACE_DB) TURN_TO=$(SELFTEST_DIR)/turned.odb \
 	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/turn_macro.tcl 2>&1 | grep '^turn_macro:'
 	@echo "check-floorplan-selftest: expecting a failure on a turned macro"
-	! CHECK_DB=$(SELFTEST_DIR)/turned.odb $(CHECK_FLOORPLAN) | tee $(SELFTEST_DIR)/check.log
+	! CHECK_DB=$(SELFTEST_DIR)/turned.odb CHECK_STAGE=placed $(CHECK_FLOORPLAN) | tee $(SELFTEST_DIR)/check.log
 	grep -q 'FAIL orientation' $(SELFTEST_DIR)/check.log
 	@echo "check-floorplan-selftest: PASS"
 

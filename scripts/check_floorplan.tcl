@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed partition
+# Floorplan and scan check of a partition
 
 set failures 0
 proc check {name ok detail} {
@@ -43,9 +43,28 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-check utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% against %.1f +/- %.1f%%" $utilization $target $tolerance]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100.0 * $used / $core_area}]
+
+# Hold the finished database to the target, and the placed one as projected
+# to sign-off by the growth measured from placement to sign-off
+if {[setting CHECK_STAGE] eq "finished"} {
+  check utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "%.1f%% at sign-off against %.1f +/- %.1f%%" $utilization $target $tolerance]
+} else {
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set growth [setting SIGNOFF_GROWTH]
+  set projected [expr {100.0 * (($used - $macro_area) * $growth + $macro_area) / $core_area}]
+  check utilization [expr {abs($projected - $target) <= $tolerance}] \
+    [format "%.1f%% placed, %.1f%% projected to sign-off by %.2f, against %.1f +/- %.1f%%" \
+      $utilization $projected $growth $target $tolerance]
+}
 
 # Outline aspect
 set die [$block getDieArea]
@@ -127,8 +146,11 @@ check south_pins [expr {$signal_pins > 0 && [llength $misplaced] == 0}] \
 set wires_above 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
+          && [[$decoder getLayer] getRoutingLevel] > $top_level} {
         incr wires_above
       }
     }
@@ -137,6 +159,7 @@ foreach net [$block getNets] {
 check signal_wires [expr {$wires_above == 0}] "$wires_above signal wire shapes above Metal5"
 
 # Every flop a scan flop, in exactly the expected chains
+# Buffers and the delay cells of hold repair pass a chain on
 proc loads_through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -144,7 +167,8 @@ proc loads_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+        || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       set output [$inst findITerm X]
       if {[$output getNet] ne "NULL"} {
         lappend found {*}[loads_through_buffers [$output getNet]]

@@ -15,12 +15,17 @@ export SDC_SHIFT_FILE = constraints/fsc_partition_shift.sdc
 
 # Floorplan
 # The core is sized from the cell and macro area at this utilization and
-# height to width ratio. Placement adds about 6% to the synthesized cell area
-# and the clock tree and repair at global route about 16% more, so the core is
-# sized for 14% growth to hold the utilization within 1.5 points of 52% at
-# both stages.
+# height to width ratio, with the synthesized cells grown by CELL_GROWTH to
+# their signed-off area. The layout of 1b3281d grew them by 30% (201,905 to
+# 262,458 um2). Of that growth, 39% was clock buffers, nearly all
+# sg13g2_buf_16, and 21% hold buffers, most of which global routing's
+# estimate of the port band's clock feed asked for. With the tree on sg13g2_buf_8 and hold repaired on extracted
+# parasitics only, the growth is estimated at 22%. Placement alone adds 7%,
+# and the floorplan check projects the placed area to sign-off by
+# SIGNOFF_GROWTH.
 export CORE_UTILIZATION = 0.52
-export CELL_GROWTH = 1.14
+export CELL_GROWTH = 1.22
+export SIGNOFF_GROWTH = 1.13
 export CORE_ASPECT = 0.94
 export CORE_MARGIN = 10
 
