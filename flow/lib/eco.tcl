@@ -140,6 +140,40 @@ repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -
 puts [format "eco: after repair, slow-corner setup WNS %.3f ns; fast-corner hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
+# Put a diode beside every new gate that a hardened block drives
+# A block's abstract has no diffusion or gate areas, so antenna repair
+# cannot see the charge that a block-driven wire puts on a gate added here.
+# Diodes placed at global route protect only the gates that were there.
+set diode [[ord::get_db] findMaster [flow_env ANTENNA_CELL]]
+set eco_diodes 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [$inst getMaster] eq $diode} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driven 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+        set driven 1
+      }
+    }
+    if {$driven} {
+      incr eco_diodes
+      set box [$inst getBBox]
+      set protection [odb::dbInst_create $block $diode eco_${stage}_diode_$eco_diodes]
+      [$protection findITerm A] connect $net
+      $protection setLocation [$box xMin] [$box yMin]
+      $protection setPlacementStatus PLACED
+    }
+  }
+}
+global_connect
+puts "eco: $eco_diodes diodes beside new gates that a block drives"
+
 # Legalize only new and resized cells
 # The repairs shift over a thousand unchanged cells by a site or a row to
 # make room, and the incremental global route does not follow a moved cell,
