@@ -42,12 +42,17 @@ if top is None:
     fail(f"{def_file} has no cell {top_name}")
 
 # Empty the LEF abstracts, keeping the vias, and read the real layouts
+# Each layout replaces the cells of the same name. A partition's layout holds
+# its own copies of the standard cells and vias, which were otherwise added
+# to the kit's, so that every shape of 61 cells stood twice in the top.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in cell_layouts:
     print(f"stream_gds: merging {path}")
-    layout.read(path)
+    layout.read(path, merge_options)
 
 # Copy the design alone into a clean layout
 result = pya.Layout()
