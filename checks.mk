@@ -23,9 +23,10 @@ SCAN_SHIFT_TOP_DB := $(or $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES)
 SCAN_SHIFT_REPORT := build/fsc_partition/place/place.log
 SCAN_SHIFT_LIBS := sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C \
   RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C
+SCAN_SHIFT_UNRESET := scripts/scan_shift/registers_without_reset.txt
 SCAN_SHIFT = timeout 1800 python3 scripts/scan_shift/scan_shift.py \
   $(foreach lib,$(SCAN_SHIFT_LIBS),--liberty $(CHECKS_PLATFORM)/lib/$(lib).lib) \
-  --clock clk --hold scan_en=1 --hold test_mode=1 --hold rst_n=1
+  --clock clk --hold scan_en=1 --hold test_mode=1 --reset rst_n --without-reset $(SCAN_SHIFT_UNRESET)
 WRITE_NETLIST = timeout 600 openroad -no_init -no_splash -exit scripts/scan_shift/write_netlist.tcl 2>&1 \
   | grep -E '^write_netlist:|ERROR'
 
@@ -40,21 +41,23 @@ $(SCAN_SHIFT_DIR)/fsc_top.v: $(SCAN_SHIFT_TOP_DB)
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(WRITE_NETLIST)
 
-# Shift through the partition's four chains
+# Shift through the partition's four chains, then unload them after a reset
 scan-shift-partition: $(SCAN_SHIFT_DIR)/fsc_partition.v
 	@test -n "$(SCAN_SHIFT_PARTITION_DB)" || { echo "scan-shift: no placed database of fsc_partition"; exit 1; }
 	$(SCAN_SHIFT) --netlist $< --top fsc_partition --chains 4 --report $(SCAN_SHIFT_REPORT) \
 	  --workdir $(SCAN_SHIFT_DIR)/partition
 
-# Shift through the top's sixteen chains, each through one partition chain
+# Shift through the top's sixteen chains, each through one partition chain,
+# then unload them after a reset of both domains
 scan-shift-top: $(SCAN_SHIFT_DIR)/fsc_top.v $(SCAN_SHIFT_DIR)/fsc_partition.v
 	@test -n "$(SCAN_SHIFT_TOP_DB)" || { echo "scan-shift: no placed database of fsc_top"; exit 1; }
 	$(SCAN_SHIFT) --netlist $(SCAN_SHIFT_DIR)/fsc_top.v --netlist $(SCAN_SHIFT_DIR)/fsc_partition.v \
-	  --top fsc_top --chains 16 --clock ctl_clk --hold ctl_rst_n=1 --workdir $(SCAN_SHIFT_DIR)/top
+	  --top fsc_top --chains 16 --clock ctl_clk --reset ctl_rst_n --workdir $(SCAN_SHIFT_DIR)/top
 
 # Cut chain 1 in a copy of the partition netlist by tying the scan input of
-# its last flop low, then swap scan_out[1] and scan_out[2] in another copy,
-# and expect the simulation to fail on both
+# its last flop low, swap scan_out[1] and scan_out[2] in another copy, and
+# tie the reset of one tone slot's waiting flag high in a third, and expect
+# the simulation to fail on each
 SCAN_SHIFT_CUT_DIR := $(SCAN_SHIFT_DIR)/selftest
 scan-shift-selftest: $(SCAN_SHIFT_DIR)/fsc_partition.v
 	@mkdir -p $(SCAN_SHIFT_CUT_DIR)
@@ -77,6 +80,14 @@ scan-shift-selftest: $(SCAN_SHIFT_DIR)/fsc_partition.v
 	  --report $(SCAN_SHIFT_REPORT) --workdir $(SCAN_SHIFT_CUT_DIR)/run | tee $(SCAN_SHIFT_CUT_DIR)/swapped.log
 	grep -q 'chain 1: scan_in\[1\] reaches scan_out\[2\]' $(SCAN_SHIFT_CUT_DIR)/swapped.log
 	grep -qE 'chain 2: [0-9]+ flops, marker out after [0-9]+ cycles, [1-9][0-9]* of' $(SCAN_SHIFT_CUT_DIR)/swapped.log
+	FLOP='\u_scheduler.g_slot[3].waiting$$_DFF_PN0_' awk '$$2 == ENVIRON["FLOP"] { cut = 1 } \
+	  cut && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); cut = 0; cuts++ } { print } \
+	  END { if (cuts != 1) exit 1 }' $< > $(SCAN_SHIFT_CUT_DIR)/fsc_partition_unreset.v
+	@echo "scan-shift-selftest: expecting u_scheduler.g_slot[3].waiting to keep its value through reset"
+	! $(SCAN_SHIFT) --netlist $(SCAN_SHIFT_CUT_DIR)/fsc_partition_unreset.v --top fsc_partition --chains 4 \
+	  --report $(SCAN_SHIFT_REPORT) --workdir $(SCAN_SHIFT_CUT_DIR)/run | tee $(SCAN_SHIFT_CUT_DIR)/unreset.log
+	grep -q 'chain [0-9]*: u_scheduler.g_slot\[3\].waiting keeps its value through reset' $(SCAN_SHIFT_CUT_DIR)/unreset.log
+	grep -q 'FAIL 1 problems' $(SCAN_SHIFT_CUT_DIR)/unreset.log
 	@echo "scan-shift-selftest: PASS"
 
 # Four-state reset simulation of the RTL

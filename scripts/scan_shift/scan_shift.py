@@ -363,6 +363,7 @@ class Tracer:
         view = self.view(module_name)
         cells = view["cells"]
         steps = []
+        order = []
         flops = 0
         latches = 0
         inverted = False
@@ -382,13 +383,14 @@ class Tracer:
             latches += extra
             if kind == "port":
                 return {"port": item, "flops": flops, "latches": latches,
-                        "inverted": inverted, "steps": steps}, None
+                        "inverted": inverted, "steps": steps, "order": order}, None
             if kind == "flop":
                 if item in visited:
                     return None, f"chain loops at {item}"
                 visited.add(item)
                 flops += 1
                 steps.append(item)
+                order.append((module_name, item, item))
                 library_cell = self.cells[cells[item]]
                 nets = []
                 for out_pin, flips in pass_through(library_cell, library_cell["scan_data"]):
@@ -404,6 +406,7 @@ class Tracer:
             latches += trace["latches"]
             inverted ^= trace["inverted"]
             steps.append(f"{instance}:{pin}->{trace['port']}")
+            order.extend((module, name, f"{instance}/{path}") for module, name, path in trace["order"])
             net = view["pins"].get((instance, trace["port"]))
             if net is None:
                 return None, f"{instance}/{trace['port']} is not connected"
@@ -460,6 +463,8 @@ def write_testbench(path, template, module, chains, args):
     declarations = []
     drives = []
     held = dict(item.split("=", 1) for item in args.hold)
+    if set(held) & set(args.reset):
+        fail(f"{', '.join(sorted(set(held) & set(args.reset)))} both held and pulsed")
     for port in module.ports:
         width = ""
         if port in module.ranges:
@@ -470,6 +475,8 @@ def write_testbench(path, template, module, chains, args):
             continue
         if port in args.clock:
             drives.append(f"  assign {port} = shift_clock;")
+        elif port in args.reset:
+            drives.append(f"  assign {port} = !reset_active;")
         elif port in held:
             drives.append(f"  assign {port} = '{held.pop(port)};")
         else:
@@ -479,6 +486,9 @@ def write_testbench(path, template, module, chains, args):
     missing = [port for port in args.clock if port not in module.directions]
     if missing:
         fail(f"no clock port {', '.join(missing)}")
+    missing = [port for port in args.reset if module.directions.get(port) != "input"]
+    if missing:
+        fail(f"no reset port {', '.join(missing)}")
     with open(template) as handle:
         text = handle.read()
     text = text.replace("@TOP@", module.name)
@@ -508,6 +518,40 @@ def make_stimulus(lengths):
     return columns, flush
 
 
+def add_reset_phase(columns, lengths):
+    """Fill every chain with ones, pulse the resets and unload, then do the
+    same with zeros. Returns each cycle's reset flag and the first cycle of
+    each unload."""
+    fill = max(lengths) + MARGIN_CYCLES
+    flags = [0] * len(columns[0])
+    unloads = []
+    for value in (1, 0):
+        for column in columns:
+            column += [value] * fill + [0] * fill
+        flags += [0] * fill + [1] + [0] * (fill - 1)
+        unloads.append(len(flags) - fill)
+    return flags, unloads
+
+
+def read_register_list(path):
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                fail(f"{path}:{number}: expected a module and a register pattern")
+            module, pattern = words
+            expression = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+            entries.append((module, pattern, expression))
+    return entries
+
+
+def register_name(name):
+    return re.sub(r"\$[^/]*$", "", name)
+
+
 def chain_report(path):
     chains = {}
     pattern = re.compile(r"^scan: chain (\d+) has (\d+) flops, from (\S+) to (\S+)")
@@ -535,6 +579,10 @@ def main():
                         help="standard cells first, then macros as black boxes")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE during shift")
+    parser.add_argument("--reset", action="append", default=[],
+                        help="active-low reset port, pulsed between a fill and an unload of the chains")
+    parser.add_argument("--without-reset",
+                        help="lines of MODULE REGISTER, * allowed: registers that keep their value through reset")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--report", help="a flow log with 'scan: chain N has M flops' lines")
@@ -547,10 +595,12 @@ def main():
     for tool in ("yosys", "verilator"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not installed")
-    for path in args.netlist + args.liberty + ([args.report] if args.report else []):
+    lists = [args.without_reset] if args.without_reset else []
+    for path in args.netlist + args.liberty + ([args.report] if args.report else []) + lists:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
     os.makedirs(args.workdir, exist_ok=True)
+    entries = read_register_list(args.without_reset) if args.without_reset else []
 
     # Read the cells and the netlists
     note(f"reading {len(args.liberty)} Liberty files")
@@ -640,12 +690,16 @@ def main():
     template = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv.in")
     write_testbench(testbench, template, top, args.chains, args)
     columns, flush = make_stimulus(lengths)
+    stream_end = len(columns[0])
+    flags = [0] * stream_end
+    if args.reset:
+        flags, unloads = add_reset_phase(columns, lengths)
     cycles = len(columns[0])
     stimulus = os.path.join(args.workdir, "stimulus.hex")
     with open(stimulus, "w") as handle:
         for cycle in range(cycles):
             word = sum(columns[chain][cycle] << chain for chain in range(args.chains))
-            handle.write(f"{word:x}\n")
+            handle.write(f"{word | flags[cycle] << args.chains:x}\n")
     objects = os.path.join(args.workdir, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     note(f"building with Verilator, {cycles} shift cycles")
@@ -691,9 +745,9 @@ def main():
         output = [((observed[cycle] >> chain) & 1) ^ flip for cycle in range(cycles)]
         marker_seen = [cycle - flush for cycle in range(flush, 2 * flush + 1) if output[cycle]]
         stream_start = 2 * flush + 1
-        errors = sum(1 for cycle in range(stream_start + length, cycles)
+        errors = sum(1 for cycle in range(stream_start + length, stream_end)
                      if output[cycle] != columns[chain][cycle - length])
-        checked = cycles - stream_start - length
+        checked = stream_end - stream_start - length
         marker = ", ".join(str(delay) for delay in marker_seen[:3]) or "no"
         if len(marker_seen) > 3:
             marker += f" and {len(marker_seen) - 3} more"
@@ -703,6 +757,43 @@ def main():
             note(summary)
         else:
             problems.append(summary)
+
+    # A flop that the resets clear unloads the same value after both fills
+    if args.reset:
+        matched = set()
+        for chain in range(args.chains):
+            trace = traces[chain]
+            if not trace or trace["port"] != f"{args.scan_out}[{chain}]" or len(trace["order"]) != lengths[chain]:
+                problems.append(f"chain {chain}: reset not checked, the chain was not traced to its own output")
+                continue
+            kept = []
+            cleared = []
+            listed = 0
+            for position, (module_name, name, path) in enumerate(trace["order"]):
+                cycle = lengths[chain] - 1 - position
+                after_ones, after_zeros = ((observed[start + cycle] >> chain) & 1 for start in unloads)
+                hits = {number for number, (module, _, expression) in enumerate(entries)
+                        if module == module_name and expression.fullmatch(register_name(name))}
+                matched |= hits
+                if hits:
+                    listed += 1
+                    if after_ones == after_zeros:
+                        cleared.append(register_name(path))
+                elif after_ones != after_zeros:
+                    kept.append(register_name(path))
+            for register in kept[:5]:
+                problems.append(f"chain {chain}: {register} keeps its value through reset")
+            for register in cleared[:5]:
+                problems.append(f"chain {chain}: {register} is listed without reset but clears")
+            if len(kept) > 5 or len(cleared) > 5:
+                problems.append(f"chain {chain}: {len(kept)} flops keep their value through reset,"
+                                f" {len(cleared)} listed flops clear")
+            note(f"chain {chain}: reset by {', '.join(args.reset)} clears {lengths[chain] - listed - len(kept)}"
+                 f" flops, {listed} listed without reset")
+        if all(traces):
+            for number, (module, pattern, _) in enumerate(entries):
+                if module in modules and number not in matched:
+                    problems.append(f"{args.without_reset}: {module} {pattern} matches no flop")
 
     elapsed = time.time() - started
     if problems:
