@@ -164,5 +164,11 @@ ci-flow: check-withdrawn-selftest place-partition check-floorplan-placed check-f
 # Project checks that the sign-off command does not make
 include checks.mk
 
+# Latency figures of the bench on the RTL and on the final netlists
+include tests/latency.mk
+
+# Layout pictures from the GDS files
+include scripts/pictures.mk
+
 # Full rebuild, sign-off and hand-off views
 include release.mk

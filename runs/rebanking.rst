@@ -12,24 +12,86 @@ and the 10-cycle feedforward path stay as the architecture set them.
 Latency figures
 ---------------
 
-The figures below are counted at the block's ports by the bench (commit
-2374c0d, ``signoff run signoff/fsc_top.toml --only lock,design,bench,mutants``
-in a clean clone, all twelve runs). Each feedforward case presents one result
+The figures below are counted at the block's ports by the top-level
+testbench (``tb/fsc_top_tb.sv``). Each feedforward sample presents one result
 on ``rdo_*`` with a ``BR`` already waiting, and counts the cycles to the first
-conditioned descriptor on ``gen_*``. The requirement is 10 cycles at most.
+conditioned descriptor on ``gen_*``. The requirement is 10 cycles at most. A
+waiting ``MEAS`` sample counts the cycles from its result to the ``MEAS``
+descriptor, and the testbench fails any that is not exactly 9.
 
-=============================================== ========= ================
-Case                                            Samples   Cycles
-=============================================== ========= ================
-feedforward, branch taken                       400       10 in every case
-feedforward, branch untaken                     363       9 in every case
-waiting ``MEAS`` released by its result         1,540     9 in every case
-=============================================== ========= ================
+Both columns come from one run of the latency target in ``tests/latency.mk``,
+on the RTL at commit 92806ce (no local change under ``rtl``, ``tb`` or
+``tests/cases``) and on the final netlists of the release run of commit
+d6f1320 (release.rst):
 
+.. code-block:: text
+
+  make -f tests/latency.mk latency LATENCY_DIR=/var/cache/zippeite-fsc/build_latency \
+    LATENCY_PLATFORM=/var/cache/zippeite-fsc/release_build/platform/ihp-sg13g2 \
+    LATENCY_TOP_NETLIST=/var/cache/zippeite-fsc/release_build/signoff_top/full/layout/final.v \
+    LATENCY_PARTITION_NETLIST=/var/cache/zippeite-fsc/release_build/signoff_partition/full/layout/final.v
+
+The target builds the testbench with Verilator once on the RTL and once on
+the netlists, and runs the cases ``feedforward``, ``branch``, ``measure`` and
+``workload`` on each build, one run per case, at the 8.333 ns clock. Every
+run starts from random register and memory values (``+verilator+rand+reset+2
++verilator+seed+1``). The figures are then read from the runs' logs, and the
+target fails if a run does not end in ``BENCH PASS``, if a latency or
+``FIGURE`` line does not parse, or if a case lacks the figure it is run for.
+``make -f tests/latency.mk latency-selftest`` cuts the feedforward log short
+in its fifth latency line and expects the extraction to fail. It failed on
+the cut line, on the lost ``ff_latency_cycles`` figure and on the lost
+verdict.
+
+=============================================== ======== ================ ================
+Case                                            Samples  RTL, 92806ce     Gate level
+=============================================== ======== ================ ================
+feedforward, branch taken                       322      10 in every case 10 in every case
+feedforward, branch untaken                     317      9 in every case  9 in every case
+waiting ``MEAS`` released by its result         1,540    9 in every case  9 in every case
+sustained workload, 4,400-cycle window          17,600   480.02 M gates/s 480.02 M gates/s
+=============================================== ======== ================ ================
+
+The samples are the latency lines of all four runs (feedforward 35 taken and
+37 untaken, branch 269, 261 and 768 ``MEAS``, measure 18, 19 and 772), and
+the counts are the same at both levels. The earlier figures of commit
+2374c0d pooled all twelve runs of the sign-off bench, so their sample counts
+were larger, at the same cycle counts. Apart from Verilator's closing
+summary, the gate-level logs match the RTL logs line for line:
+
+.. code-block:: text
+
+  feedforward partition 0, branch untaken: result in cycle 11991, descriptor in cycle 12000, 9 cycles
+  feedforward partition 0, branch taken: result in cycle 12007, descriptor in cycle 12017, 10 cycles
+  measurement wake-up partition 3: result in cycle 25456, MEAS descriptor in cycle 25465, 9 cycles
+  window of 4400 cycles from cycle 114356: 17600 gates, 32 concurrent tones at most
+  FIGURE mgates_per_s 480.02
+
+The testbench prints no count for a branch on its own. At both levels a
+taken branch adds exactly one cycle to the feedforward path (10 against 9).
 The branch run takes and skips branches on both banks, across PC 511 to 512
-and 1023 to 0, and checks that a taken branch costs exactly one cycle without
-an instruction. The workload run crosses the PC wrap from 1023 to 0 with no
-bubble and measures 480.02 M gates/s over 4,400 cycles.
+and 1023 to 0, and checks each descriptor against the cycle that the model
+gives it, in which a taken branch or jump costs one cycle without an
+instruction. 1,344 of the case's 1,358 expected descriptors are allowed no
+slack (``tests/cases/branch_descs.hex``), so one cycle more or less behind a
+taken branch fails the run. It ended in ``BENCH PASS`` at both levels. The
+workload run crosses the PC wrap from 1023 to 0 with no bubble, placing four
+gates in every cycle of its window.
+
+The gate-level build reads the netlists that the sign-off command exported
+from the release run's finished databases, ``fsc_top`` (26,712 instances)
+and ``fsc_partition`` (15,026 instances, under all four partition instances
+of the top). They are that run's ``finish`` netlists without the filler
+cells. The standard cells are modelled from the kit's typical Liberty
+without delays, as in the scan shift check, and both SRAMs by the kit's
+behavioural Verilog. The gate-level figures therefore show the netlists'
+function and not their timing, which the next section covers, and in both
+columns the program read takes the kit model's single cycle. The netlists'
+reset synchronizers start at random values, so the testbench releases both
+resets for eight cycles before it asserts them, which drives an edge onto
+every reset pin. No output is checked before the reset has acted. A second
+pass of the gate-level build with ``+verilator+seed+2`` gave the same
+figures. Every case was observed at gate level.
 
 Timing of the rebanked paths
 ----------------------------
