@@ -1,12 +1,149 @@
-# Layout picture of a placed block
+# Layout picture of a placed block or a GDS file
 #
 # Run as: klayout -zz -r scripts/layout_picture.py -rd source=DEF -rd image=PNG
 #   -rd platform=DIR -rd lefs="FILE ..." [-rd size=PIXELS]
+# or as: $PYTHON_EXE scripts/layout_picture.py --gds FILE --image PNG
+#   [--size PIXELS] [--small PNG] [--small-size PIXELS] [--lyp FILE]
 
+import argparse
 import os
 import sys
+import time
 
 import pya
+
+GDS_LAYERS = ["Metal1.drawing", "Metal2.drawing", "Metal3.drawing", "Metal4.drawing", "Metal5.drawing",
+              "TopMetal1.drawing", "TopMetal2.drawing", "SRAM.drawing"]
+BOUNDARY_LAYER = 189
+
+
+def fail(message):
+    print(f"layout_picture: FAIL {message}")
+    sys.exit(1)
+
+
+def save_picture(view, box, image, size):
+    scale = size / max(box.width(), box.height())
+    width = max(1, round(box.width() * scale))
+    height = max(1, round(box.height() * scale))
+    view.save_image(image, width, height)
+    print(f"layout_picture: wrote {image} ({width} x {height} px)")
+
+
+def draw_gds(arguments):
+    from klayout import lay
+
+    parser = argparse.ArgumentParser(prog="layout_picture.py")
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--image", required=True)
+    parser.add_argument("--size", type=int, default=1600)
+    parser.add_argument("--small")
+    parser.add_argument("--small-size", type=int, default=600)
+    parser.add_argument("--lyp", default=os.path.join(os.environ.get("PDK_ROOT", ""),
+                                                      "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
+    options = parser.parse_args(arguments)
+    for path in (options.gds, options.lyp):
+        if not os.path.isfile(path):
+            fail(f"cannot read {path}")
+    start = time.time()
+
+    # Read the GDS into a view of its single top cell
+    print(f"layout_picture: reading {options.gds}")
+    view = lay.LayoutView()
+    view.load_layout(options.gds, True)
+    layout = view.active_cellview().layout()
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail(f"{options.gds} has {len(tops)} top cells, not one")
+    top = tops[0]
+    box = top.dbbox()
+    if box.empty():
+        fail(f"{top.name} is empty")
+
+    # Count each cell's shapes through its hierarchy, apart from boundaries
+    drawn_layers = [index for index in layout.layer_indexes()
+                    if layout.get_info(index).layer != BOUNDARY_LAYER]
+    total = {}
+    for index in layout.each_cell_bottom_up():
+        cell = layout.cell(index)
+        count = sum(cell.shapes(layer).size() for layer in drawn_layers)
+        for instance in cell.each_inst():
+            count += instance.size() * total[instance.cell_index]
+        total[index] = count
+    print(f"layout_picture: {top.name} is {box.width():.2f} x {box.height():.2f} um, "
+          f"{layout.cells()} cells, {total[top.cell_index()]} shapes in its hierarchy")
+
+    # List the blocks placed in the top, larger than 1% of its area
+    blocks = {}
+    for instance in top.each_inst():
+        cell = layout.cell(instance.cell_index)
+        if cell.dbbox().area() > 0.01 * box.area():
+            blocks.setdefault(cell.cell_index(), []).append(instance)
+    for index, instances in sorted(blocks.items(), key=lambda item: layout.cell(item[0]).name):
+        cell = layout.cell(index)
+        own = sum(cell.shapes(layer).size() for layer in drawn_layers)
+        placed = sum(instance.size() for instance in instances)
+        print(f"layout_picture: block {cell.name} placed {placed} times, {own} own shapes, "
+              f"{total[index]} in its hierarchy, {cell.child_instances()} child instances")
+
+    # Refuse blocks that hold their outline alone, which would be drawn empty
+    outlines = [layout.cell(index).name for index in blocks if total[index] == 0]
+    if outlines:
+        fail(f"{options.gds} holds only the outline of {' '.join(outlines)}")
+
+    # Show the metals and the SRAM arrays in the kit's colours, down to the leaf cells
+    # The kit marks SRAM.drawing as not valid, which would hide the arrays.
+    view.load_layer_props(options.lyp)
+    shown = set()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current().dup()
+        properties.visible = properties.name in GDS_LAYERS
+        if properties.visible:
+            properties.valid = True
+            shown.add(properties.name)
+        view.set_layer_properties(layer, properties)
+        layer.next()
+    absent = [name for name in GDS_LAYERS if name not in shown]
+    if absent:
+        fail(f"{options.lyp} has no {' '.join(absent)}")
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("ruler-color", "#000000")
+    view.max_hier()
+
+    # Outline each block and label it with its cell name
+    for index, instances in blocks.items():
+        for instance in instances:
+            for placement in instance.cell_inst.each_trans():
+                outline = layout.cell(index).bbox().transformed(placement).to_dtype(layout.dbu)
+                annotation = lay.Annotation()
+                annotation.p1 = outline.p1
+                annotation.p2 = outline.p2
+                annotation.outline = lay.Annotation.OutlineBox
+                annotation.style = lay.Annotation.StyleLine
+                annotation.fmt = layout.cell(index).name
+                annotation.fmt_x = ""
+                annotation.fmt_y = ""
+                annotation.main_position = lay.Annotation.PositionP1
+                annotation.main_xalign = lay.Annotation.AlignLeft
+                annotation.main_yalign = lay.Annotation.AlignBottom
+                view.insert_annotation(annotation)
+
+    # Write the large picture and the small one
+    view.zoom_box(box)
+    save_picture(view, box, options.image, options.size)
+    if options.small:
+        save_picture(view, box, options.small, options.small_size)
+    print(f"layout_picture: done in {time.time() - start:.1f} s")
+    return 0
+
+
+# Draw a GDS when options are given, since KLayout's own interpreter passes none
+if len(sys.argv) > 1:
+    sys.exit(draw_gds(sys.argv[1:]))
 
 missing = [name for name in ("source", "image", "platform", "lefs") if name not in globals()]
 if missing:
