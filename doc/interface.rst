@@ -363,9 +363,11 @@ Resets
 ========================== =========================================================================
 Reset                      Effect
 ========================== =========================================================================
-``rst_n`` low              Clears every core-domain register: PCs and pipelines, the latest-result
-                           register, shot state and counters, ``SHOT_LENGTH``, ``LINE`` tables to
-                           their reset values, tone slots and crossbar buffers. A running shot is
+``rst_n`` low              Clears every core-domain control register: PCs and pipeline valids, the
+                           latest-result register, shot state and counters, ``SHOT_LENGTH``,
+                           ``LINE`` tables to their reset values, tone slots and crossbar buffers.
+                           Data registers that a valid qualifies (load data, instruction and frame
+                           words, frame pipeline stages, tone fields) keep their values. A running shot is
                            abandoned and descriptors in flight are lost. Program and frame memories
                            keep their contents. ``rdo_ack_o``, ``gen_valid_o`` and ``shot_busy_o``
                            stay low. The control domain keeps running.
