@@ -2,86 +2,361 @@ Zippeite-FSC integration notes
 ==============================
 
 Zippeite-FSC is delivered as one hard block, ``fsc_top``, that holds four
-copies of the hard partition ``fsc_partition``. This document tells you what
-the chip needs to place, power, clock and check the block. The ports and
-registers are specified in the interface document (*Zippeite-FSC interface*),
-and the structure and budgets in the specification (*Zippeite-FSC
-specification*).
+copies of the hard partition ``fsc_partition`` in a 2 x 2 array around a central
+strip. Readout results enter at the west end of the strip and descriptors
+leave at its east end, the AXI4-Lite slave is reached through the north
+channel between the partitions, and the scan ports through the south one. The
+ports and registers are specified in the interface document (*Zippeite-FSC
+interface*), and the structure and budgets in the specification
+(*Zippeite-FSC specification*). These notes give what you need to place,
+clock, reset, power, test and time the block in your chip.
 
-Hand-off views
---------------
+Figures come from the release run, that is ``make signoff`` in a clean
+checkout of commit d6f1320 (``runs/release.rst``), which rebuilt the layouts
+signed off at commits 1b3281d (partition) and 6e3ed60 (top) to the same
+figures. Where a figure comes from another run, the run is named beside it.
+Figures that depend on the layout (outline, pin positions, insertion delays,
+slacks, IR drop and chain lengths) change with the layout.
 
-``make handoff`` writes every view of both levels into ``build/handoff/``
-from the finished databases, and fails on a missing one. ``make signoff``
-rebuilds every level from a clean checkout before that.
+Outline and pins
+----------------
 
-=============================== ========================================================
-View                            Content
-=============================== ========================================================
-GDS                             the top with its four partitions, and the partition
-LEF                             abstracts of the top and the partition
-Liberty                         one file per corner and level, each written in a session
-                                with that corner alone
-Netlists and SPEF               the final netlist and the parasitics per corner
-Constraints (SDC)               ``constraints/fsc_top_func.sdc`` and
-                                ``constraints/fsc_top_shift.sdc``, which source the
-                                sign-off command's ``sdc.tcl``
-Kit set-up                      ``scripts/kit_setup.sh`` and its input stamp
-=============================== ========================================================
+The block is 2,533.44 x 2,865.24 um, and each partition 1,236.48 x
+1,168.02 um. The strip runs from y = 1,179.36 to 1,685.88 um, and the channel
+between the partition columns from x = 1,246.56 to 1,286.40 um. All signal
+pins lie on the strip's two ends or in the mouths of that channel. The table
+gives the pins of the release run's finished database, which the LEF written
+by ``make handoff`` repeats.
 
-The flow loads only the run-time copy of the kit's platform that ``make kit``
-writes under ``build/platform``. That copy leaves out the withdrawn SRAM
-shapes, and ``make check-withdrawn`` fails if one of them appears in a loaded
-view or a netlist. Run it on every netlist you add at chip level.
+======= ==================================== ============================= ======================== =====================================================
+Edge    Ports                                Layer and pin shape           Span along the edge (um) Order
+======= ==================================== ============================= ======================== =====================================================
+west    ``rdo_*``, ``clk``, ``rst_n``        46 on Metal3, 1.0 x 0.2 um    y 1,198.26 to 1,670.76,  north to south: lane 0 (``rdo_valid_i``, ``rdo_ack_o``,
+                                                                           10.5 um pitch            ``rdo_value_i``, ``rdo_qubit_i`` bits 0 to 7), lane 1,
+                                                                                                    ``clk`` (y 1,439.76), ``rst_n``, lane 2, lane 3
+east    ``gen_*``                            824 on Metal3, 0.72 x 0.2 um  y 1,199.52 to 1,665.72,  eight bands of 63.3 um, line 0 northmost, each holding
+                                                                           0.42 um pitch            its line's 103 pins over 42.8 um in the pin placer's
+                                                                                                    order
+north   ``s_axi_*``, ``shot_*``,             83 on Metal2 and 39 on        x 1,247.04 to 1,286.40,  the pin placer's order (``ctl_rst_n`` at x 1,248.48,
+        ``ctl_clk``, ``ctl_rst_n``           Metal4, 0.2 x 0.72 um         0.48 um pitch per layer  ``ctl_clk`` at x 1,284.48)
+south   ``scan_en``, ``test_mode``,          34 on Metal2, 0.2 x 0.72 um   x 1,246.56 to 1,273.92,  the pin placer's order, ``scan_en`` and ``test_mode``
+        ``scan_in``, ``scan_out``                                          0.48 um pitch            westmost
+======= ==================================== ============================= ======================== =====================================================
 
-Placement and pins
-------------------
+Take the order within the generator bands and on the north and south edges
+from the LEF, because it follows no bit order. The LEF obstructs Metal1 to
+TopMetal2 over the whole outline, so you cannot route over the block.
 
-The block is a rectangle of 2,533.4 x 2,865.2 um. The readout ports and
-``clk`` are on the west edge, the generator ports on the east edge with line 0
-northmost, the AXI4-Lite and shot ports with ``ctl_clk`` on the north edge, and
-the scan ports on the south edge. Place the readout discriminators to the
-west, because the readout inputs arrive 5.4 ns into the cycle and leave only
-2.68 ns to the capture flip-flops. Place the line generators to the east, in
-the DAC lines' order.
+Place the readout discriminators to the west, because the readout inputs
+arrive 5.4 ns into the cycle and leave 2.68 ns to the capture flip-flops.
+Place the line generators to the east in the lines' order, the AXI master to
+the north, and the test controller to the south.
 
-Clocks and resets
------------------
+Clocks
+------
 
-Deliver ``clk`` (120 MHz) and ``ctl_clk`` (``clk`` divided by two) with rising
-edges aligned at the block's pins. The block times every path between them,
-so the two must stay synchronous at chip level. Both resets may be asserted
-at any time, but each must be held low for at least three cycles of its own
-clock, with that clock running. Each passes a two-stage synchronizer inside
-the block, so it takes effect and is released at clock edges, and each domain
-can be reset alone while the other runs.
+``clk`` (120 MHz, 8.333 ns) enters on the west edge and ``ctl_clk``
+(16.666 ns) on the north edge. You generate ``ctl_clk`` by dividing ``clk`` by
+two outside the block and deliver both with their rising edges aligned at the
+block's pins. The block does not depend on which ``clk`` edge carries a
+``ctl_clk`` edge, because every signal between the domains is a level request
+and acknowledge pair, but it times all paths between them. Both constraint
+files create the two clocks with their rising edge at 0 on the pins, so
+sign-off assumed no offset between them. An offset at the pins comes straight
+off the hold slack of the paths between the domains.
+
+The block balances both trees to the same mean insertion delay. What remains
+between them is already inside the slacks below.
+
+=============================================== =========== =========== ==============================================
+Figure                                          Slow corner Fast corner Run
+=============================================== =========== =========== ==============================================
+``clk`` mean insertion delay at the tree        3.874 ns    1.878 ns    top clock stage log of the release run (the
+                                                                        layout of 6e3ed60 gave the same)
+``ctl_clk`` mean insertion delay at the tree    3.971 ns    1.802 ns    same
+difference at the tree                          0.097 ns    0.076 ns    same
+``clk`` mean register arrival, routed           3.738 ns    1.617 ns    top sign-off of the release run
+``ctl_clk`` mean register arrival, routed       3.913 ns    1.666 ns    same
+hold slack from ``clk`` to ``ctl_clk``          0.423 ns    0.135 ns    OpenSTA on the release run's sign-off netlist
+                                                                        and SPEF, ``constraints/fsc_top_func.sdc``
+hold slack from ``ctl_clk`` to ``clk``          0.519 ns    0.170 ns    same
+``clk`` pin capacitance                         0.165 pF    0.169 pF    Liberty views of ``make handoff`` on the
+                                                                        release run (estimates, see Views)
+``ctl_clk`` pin capacitance                     0.021 pF    0.021 pF    same
+=============================================== =========== =========== ==============================================
+
+The hold slack from ``clk`` to ``ctl_clk`` is the most that ``ctl_clk`` may
+lag ``clk`` at the pins, and the hold slack from ``ctl_clk`` to ``clk`` the
+most that it may lead. Both are the same in the shift mode. Keep the offset
+between the two pins well inside the fast-corner figures, and time the paths
+between the domains at chip level with both clocks propagated from their
+common source.
+
+Port budgets count from the clock as the block's registers see it, that is
+from the mean insertion delay after the edge at the pin (see Port budgets).
+Balance your tree so that the registers that talk to the block are clocked
+that much after the block's clock pins, or take the difference out of the
+budgets.
+
+In the shift mode both pins carry the same 25 MHz test clock, not a divided
+one, with rising edges aligned.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
+are active low and may change at any time. Each passes a two-stage
+synchronizer in its domain whose stages have no asynchronous clear, so its
+clock must run while the reset is low. Hold each pin low for at least three
+cycles of its clock. The reset takes effect at the second rising edge of its
+clock after the pin falls and is released at the second rising edge after the
+pin rises.
+
+=========================== ===========================================================================
+Reset asserted alone        Effect
+=========================== ===========================================================================
+``rst_n``                   Clears the core-domain control registers in the top and the four
+                            partitions: PCs and pipeline valids, the latest-result register, shot
+                            state and counters, ``SHOT_LENGTH``, ``LINE`` tables, tone slots and
+                            crossbar buffers. Data registers that a valid qualifies keep their values.
+                            A running shot is abandoned and descriptors in flight are lost. Program
+                            and frame memories keep their contents. ``rdo_ack_o``, ``gen_valid_o`` and
+                            ``shot_busy_o`` stay low and readout results are dropped. The AXI slave
+                            keeps running, ``STATUS`` bit 0 reads 1, and a core-domain access
+                            returns SLVERR until the bit falls, at the fourth or fifth ``ctl_clk`` edge
+                            after ``rst_n`` rises.
+``ctl_rst_n``               Clears the AXI slave, whose ready and valid outputs stay low. The core keeps
+                            running its shot. A core-domain access that the core has already taken
+                            completes in the core, and its response is lost. The slave takes accesses
+                            again two ``ctl_clk`` edges after ``ctl_rst_n`` rises.
+=========================== ===========================================================================
+
+The functional constraints bound the wire from each reset pin to its first
+synchronizer stage by one period of its clock (8.333 and 16.666 ns) and skip
+its hold. The release run's sign-off left 3.63 ns (``rst_n``) and 12.01 ns
+(``ctl_rst_n``) on these bounds at the slow corner. With ``test_mode`` high
+both resets bypass their synchronizers and act from the pin. The shift
+constraints bound them by one shift period (40 ns), so your tester must move
+them only between shift cycles.
+
+Gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+If you simulate the netlists from random register values, release both resets
+for eight ``clk`` cycles before you first assert them. The synchronizers'
+stages can start low, so the partitions' reset can already be low at time
+zero, and a clock-gated register then sees neither a clock nor a reset edge
+and keeps its start value. The release drives each synchronizer's output high,
+so that the assertion reaches the registers' reset pins as an edge. The
+block's testbench does the same in its 24 gate-level runs.
+
+Port budgets
+------------
+
+External delays count from the clock pin of the block register whose
+insertion delay is nearest the mean of its clock (``at_mean_arrival`` in the
+constraint files). Inputs are driven by ``sg13g2_buf_4`` and outputs load
+20 fF in both modes. Setup uncertainty is 3% of the period (0.25 ns on
+``clk``, 0.50 ns on ``ctl_clk``), hold uncertainty 50 ps, and cells and wires
+carry 5% derates. The slacks are the worst over the group's inputs and
+outputs, from OpenSTA on the release run's sign-off netlist and SPEF, which
+gives the sign-off's worst slacks to within 4 ps.
+
+============================== =========== ============== ============== =========== ===========
+Ports, functional mode         Clock       Input delay,   Output delay,  Setup slack Hold slack
+                                           min to max     min to max     slow        fast
+============================== =========== ============== ============== =========== ===========
+``rdo_*``                      ``clk``     0.1 to 5.4 ns  0.0 to 5.4 ns  1.082 ns    0.199 ns
+``gen_*``                      ``clk``     0.1 to 3.75 ns 0.0 to 3.75 ns 0.236 ns    0.141 ns
+``shot_*``                     ``clk``     0.1 to 3.3 ns  0.0 to 3.3 ns  2.019 ns    0.255 ns
+``s_axi_*``                    ``ctl_clk`` 0.1 to 8.3 ns  0.0 to 8.3 ns  3.244 ns    0.098 ns
+``scan_*``, ``test_mode``      ``clk``     0.1 to 4.0 ns  0.0 to 4.0 ns  0.881 ns    0.412 ns
+============================== =========== ============== ============== =========== ===========
+
+In the functional mode ``scan_en`` and ``test_mode`` must be low, and the
+constraints hold them there by case analysis. In the shift mode both clocks
+run at 40 ns with 1.2 ns setup uncertainty, ``scan_en`` and ``test_mode`` are
+high, and each port has an external delay of 0.1 to 20.0 ns (inputs) or 0.0
+to 20.0 ns (outputs) on its functional clock. The release run's sign-off gave
++14.178 ns setup (slow) and +0.068 ns hold (fast) in that mode. The sign-off
+configuration lists the same budgets as ``[[timing.port]]`` entries in
+``signoff/fsc_top.limits.toml`` and ``signoff/fsc_top.toml``.
 
 Power
 -----
 
-The block's supply pins are VDD and VSS straps on TopMetal2. Each partition
-carries its own grid on Metal1, Metal5 and TopMetal1, which the top joins from
-TopMetal2. The static drop limit of 3% (36 mV) per rail is shared as 1.5% in
-each partition and 1.5% at the top, because the drops of the two levels add.
-The chip's grid must feed the TopMetal2 straps without adding to that drop,
-or the share must be taken out of the block's.
+The block's supply pins are 57 VDD and 57 VSS straps on TopMetal2, 10 um wide
+at a 50 um pitch, running east to west from x = 10.08 to 2,523.36 um. The VSS
+straps are centred at y = 21.34 + 50\ *k* um and the VDD straps at
+y = 35.34 + 50\ *k* um, for *k* = 0 to 56. Below them, pairs of 2.2 um
+TopMetal1 straps every 120 um carry the supplies down to the Metal1 rails of
+the strip and the channels, with one pair in the middle of each channel. Where
+the TopMetal2 straps cross a partition they join its TopMetal1 supply pins
+(20 per net), and each partition carries a grid of its own on Metal1, Metal5
+and TopMetal1.
 
-Test
+TopMetal2 is the kit's top layer, so you join the straps at their west and
+east ends, with straps of your grid on the same pitch and offsets. The LEF
+obstructs TopMetal2 over the whole outline, the 10.08 um margins beyond the
+strap ends included. The layout holds no other TopMetal2 shape, because the
+top routes signals up to TopMetal1 only, so nothing in the block stands in the
+way of an extension into the margin. A router that honours the obstruction
+will refuse it, though, so draw the extensions as fixed special wires.
+
+The static drop limit of 3% (36 mV) per rail is shared as 1.5% in the
+partitions and 1.5% at the top, because the drops of the two levels add.
+
+===================================================== ======== ================ ================ ========================
+Level                                                 Limit    VDD              VSS              Run
+===================================================== ======== ================ ================ ========================
+partition, from its TopMetal1 pins                    1.5%     0.09% (1.08 mV)  0.14% (1.67 mV)  partition sign-off of the
+                                                                                                 release run
+top, from the TopMetal2 straps                        1.5%     0.19% (2.27 mV)  0.65% (7.75 mV)  top sign-off of the
+                                                                                                 release run
+both levels                                           3%       0.28%            0.79%
+===================================================== ======== ================ ================ ========================
+
+The analysis takes 46.55 mW for the block (8.63 mW in each partition) from the
+bench's workload, without glitch power, and holds each strap at the ideal
+supply over its whole length. Your grid must therefore feed the straps
+without adding more than the 0.85% that VSS leaves of the 1.5% top share, or
+the rest must come out of your budget. As an estimate, a strap of
+2,513 x 10 um has 3.6 ohm end to end at the 0.0145 ohm per square that
+sign-off uses, and fed from both ends with 0.68 mA spread evenly along it
+(46.55 mW at 1.2 V over 57 straps), its middle drops by about 0.3 mV (0.03%).
+
+Scan
 ----
 
-Scan shift runs at 25 MHz on both clock pins, with ``scan_en`` and
-``test_mode`` high. The block has sixteen chains, ``scan_in[k]`` to
-``scan_out[k]``. Chain *k* passes through chain *k* mod 4 of partition *k*
-div 4 and a share of the top's own flip-flops, with a lockup latch where
-``clk`` and ``ctl_clk`` flip-flops meet. ``make scan-shift-top`` shifts a
-pattern through every chain of the final netlist. Hold ``test_mode`` and
-``scan_en`` low in functional mode.
+The block has full scan with clock gating. Shift with ``scan_en`` and
+``test_mode`` high, both resets high, and the same 25 MHz clock on ``clk`` and
+``ctl_clk``. Chain *k* runs from ``scan_in[k]`` through chain *k* mod 4 of
+partition *k* div 4 and then through a share of the top's flip-flops to
+``scan_out[k]``.
 
-Constraints
------------
+============================================ ============================================= ======================================
+Figure                                       Value                                         Run
+============================================ ============================================= ======================================
+chains                                       16                                            ``make scan-shift-top``, release run
+flip-flops per chain                         667 to 669 (501 or 502 in the partition, 166  same, and ``make check-floorplan-top``,
+                                             or 167 in the top)                            release run
+flip-flops in all                            10,685 (4 x 2,006 in the partitions, 2,661 in same
+                                             the top)
+lockup latches                               one ``sg13g2_dllrq_1`` in chains 2 and 10,    same
+                                             where ``clk`` flip-flops pass to ``ctl_clk``
+                                             flip-flops
+shift period                                 40 ns on both clock pins                      ``constraints/fsc_top_shift.sdc``
+shift cycles to fill the longest chain       669, that is 26.8 us                          derived from the chain lengths
+============================================ ============================================= ======================================
 
-The functional constraints create ``clk`` at 8.333 ns and ``ctl_clk`` at
-16.666 ns, with 3% setup uncertainty, 50 ps hold uncertainty and 5% derates.
-Port delays count from the mean clock arrival at the block's registers. The
-shift constraints run both clocks at 40 ns. Every exception in the files
-carries its reason in a comment above it.
+``make scan-shift-top`` shifts a marker and a pattern through each chain of
+the finished netlist without cell delays. The shift timing is the sign-off's
+shift mode (see Port budgets). The constraints cover the functional and shift
+modes only.
+
+Views
+-----
+
+``make handoff`` collects both levels' views from the finished databases and
+the sign-off runs into ``build/handoff/`` and fails on a missing one. Run on
+the release run's databases, it wrote all 26 files and passed. Check a copy
+with ``sha256sum -c SHA256SUMS`` in that folder.
+
+==================================== ==================================================================
+File under ``build/handoff/``        Content
+==================================== ==================================================================
+``fsc_top/fsc_top.gds``              the top with its four partitions, their SRAMs and the standard
+                                     cells merged in
+``fsc_top/fsc_top.lef``              the abstract, with the TopMetal2 supply pins and obstructions on
+                                     Metal1 to TopMetal2 over the outline
+``fsc_top/fsc_top_<corner>.lib``     timing views for ``slow``, ``typ`` and ``fast``, each written in a
+                                     session with that corner alone
+``fsc_top/fsc_top.v``                the sign-off netlist, with the partitions as ``fsc_partition``
+                                     instances
+``fsc_top/fsc_top_<corner>.spef``    the sign-off parasitics for ``slow_1p08V_125C``,
+                                     ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``fsc_top/fsc_top_<mode>.sdc``       the constraints of the ``func`` and ``shift`` modes
+``fsc_partition/``                   the same set for the partition
+``kit/``                             the kit set-up script ``kit_setup.sh``, the four withdrawn SRAM
+                                     shapes in ``withdrawn_shapes.txt``, the ``MANIFEST`` of platform
+                                     files that it linked, replaced, added or left out, and its input
+                                     stamp ``platform_inputs.sha256``
+``SHA256SUMS``                       checksums of the files above
+==================================== ==================================================================
+
+All three corners rest on the SRAMs' Liberty from the kit's SRAM release
+(``libs.ref/sg13g2_sram/lib``). The platform's copy of the 512x64 Liberty is
+not used, because it gives ``A_DOUT`` a max_capacitance of "6.4e-14" pF.
+Load the kit's files, or let ``kit/kit_setup.sh`` build the same run-time
+copy of the platform.
+
+======== ==================== ==================== ================================ ================================
+Corner   Standard cells       SRAMs                ``fsc_partition_<corner>.lib``   ``fsc_top_<corner>.lib``
+======== ==================== ==================== ================================ ================================
+slow     ``slow_1p08V_125C``  ``slow_1p08V_125C``  SRAM model of the corner,        estimate: the partitions' view
+                                                   extracted wires                  of the corner, the top's wires
+                                                                                    estimated from placement
+typ      ``typ_1p20V_25C``    ``typ_1p20V_25C``    same                             same
+fast     ``fast_1p32V_m40C``  ``fast_1p32V_m55C``  SRAM model 15 C colder than the  same
+                                                   cells, extracted wires
+======== ==================== ==================== ================================ ================================
+
+The top's timing views are estimates, because ``flow/fsc_top/abstract.tcl``
+times the top's own wires from placement, where the partition's script reads
+the extracted SPEF. Against a copy written from the same database with the
+extracted SPEF, the functional arcs differ by up to 0.70 ns in either
+direction (the AXI and ``gen_ready_i`` setup arcs are up to 0.63 ns smaller in
+the hand-off view at the slow corner), the readout input arcs by at most
+0.13 ns, the scan and test arcs by up to 1.8 ns, and the ``clk`` insertion
+delay by 0.30 ns (slow) and 0.37 ns (fast). Use these views to place and plan
+the chip, and sign it off flat, as ``make flat-timing`` does for the block
+(``scripts/flat_timing.tcl``).
+
+#. Read the corner's standard-cell Liberty and both SRAMs' Liberty.
+#. Read ``fsc_partition.v`` and then ``fsc_top.v`` with your netlist, and link
+   with ``link_design -no_black_boxes``.
+#. Read ``fsc_top_<corner>.spef`` under the block's instance, and
+   ``fsc_partition_<corner>.spef`` under each of ``u_part0`` to ``u_part3``
+   with ``read_spef -path``.
+
+The release run's flat timing gave setup +0.265 ns and hold +0.224 ns at the
+slow corner, and setup +2.072 ns and hold +0.062 ns at the fast corner, in
+both modes. The sign-off's slow and fast parasitics take the nominal
+extraction's capacitance times 1.12 and 0.88, because the kit's extraction
+rules are nominal only.
+
+Note these points when you load the views:
+
+- The constraint files begin by sourcing the sign-off command's ``sdc.tcl``
+  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which the hand-off does
+  not contain, so they load only where that command is installed.
+- The release run's top GDS holds the shapes of 61 standard and via cells
+  twice, because the partition's copies of those cells were added to the
+  kit's. The stream-out replaces cells of the same name since commit 3907bcd,
+  so a later layout's GDS holds them once.
+- The LEF carries no antenna figures, so check antenna on your chip's GDS with
+  the block in it.
+- Neither level's sign-off checked metal density, so check fill and density
+  at chip level.
+- None of the shapes in ``kit/withdrawn_shapes.txt`` may appear in any view
+  or netlist of your chip. ``python3 scripts/check_withdrawn.py --names
+  kit/withdrawn_shapes.txt FILE...`` checks the files you give it.
+
+Open items
+----------
+
+The list of open items is kept in the README's Status section, which holds
+these five.
+
+- A routing stage run with a setting given on make's command line is not
+  redone when the setting is dropped.
+- A stricter copy of the kit's antenna deck flags two gates of the top over a
+  ratio of 220 (limit 200) that sign-off passes, a hold buffer on a
+  partition-driven net (739) and one latest-result register (225).
+- One partition mutant survives, a slot's waiting flag that is never reset,
+  which cannot be seen in functional mode.
+- The generator port registers form an array about 350 um deep rather than a
+  50 um band, and the AXI output registers sit about 1.2 mm from their pins
+  with repeaters between. Their port budgets are met.
+- A gate-level simulation from random register values needs the reset
+  sequence given under Gate-level simulation.
