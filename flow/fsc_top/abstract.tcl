@@ -74,8 +74,17 @@ flow_read_sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+# Time the top's own wires on the extracted parasitics of the database's stage
+# Placement estimates gave arcs up to 0.70 ns off the extracted ones.
 flow_set_parasitics
-estimate_parasitics -placement
+set spef [file join [file dirname $database] $view.spef]
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "abstract: read the extracted parasitics $spef"
+} else {
+  estimate_parasitics -placement
+  puts "abstract: estimated placement parasitics, since $spef is missing"
+}
 
 # Write the timing view of this corner
 set library ${design}_$view
