@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the strip's grid with TopMetal2 straps as the supply pins
 # The TopMetal2 straps run the whole width of the die, over the partitions
-# too. In the strip and the channels, TopMetal1 straps carry the supplies
+# too, and reach its west and east edges, where the chip's grid joins them
+# past the abstract's obstruction. In the strip and the channels, TopMetal1 straps carry the supplies
 # down to the Metal1 rails. The strip has no Metal5 straps, because its
 # horizontal tracks are sized for the wires that cross it. The TopMetal1
 # straps stand 120 um apart, because their via stacks down to Metal1 take
@@ -34,7 +35,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 120.0 -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width [flow_env SUPPLY_STRAP_WIDTH] -spacing 4.0 \
-  -pitch [flow_env SUPPLY_STRAP_PITCH] -offset 10.0
+  -pitch [flow_env SUPPLY_STRAP_PITCH] -offset 10.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
