@@ -89,6 +89,66 @@ proc eco_upsize_electrical {} {
   puts "eco: $pins pins over their slew or capacitance limits, upsized $upsized and buffered $buffered of their [dict size $drivers] drivers"
 }
 
+# Return the nets that have a pin outside all of their guides
+proc eco_stale_nets {nets} {
+  set stale {}
+  foreach net $nets {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getBBox]
+      set inside 0
+      foreach box $boxes {
+        if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
+            && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        puts "eco: [[$iterm getInst] getName] lies outside the [llength $boxes] guides of [$net getName]"
+        lappend stale $net
+        break
+      }
+    }
+  }
+  return $stale
+}
+
+# Join each pin of a net that lies outside its guides to the nearest guide
+proc eco_join_guides {net} {
+  set tech [[ord::get_db] getTech]
+  set guides [$net getGuides]
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getBBox]
+    set nearest ""
+    set best -1
+    foreach guide $guides {
+      set box [$guide getBox]
+      set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+      if {$dx == 0 && $dy == 0} {
+        set nearest ""
+        break
+      }
+      if {$best < 0 || $dx + $dy < $best} {
+        set best [expr {$dx + $dy}]
+        set nearest $box
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set joint [odb::Rect]
+    $joint init [expr {min([$nearest xMin], [$pin xMin])}] [expr {min([$nearest yMin], [$pin yMin])}] \
+      [expr {max([$nearest xMax], [$pin xMax])}] [expr {max([$nearest yMax], [$pin yMax])}]
+    foreach name {Metal1 Metal2 Metal3} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer $joint 0
+    }
+    puts "eco: joined [[$iterm getInst] getName] to the guides of [$net getName] across [expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}] um"
+  }
+}
+
 # Time a routed database on its extracted parasitics
 if {$routed} {
   route_extract $stage
@@ -232,28 +292,17 @@ if {$routed} {
   global_route -end_incremental
 
   # Every pin of a touched net must lie in one of its new guides
-  set stale 0
-  foreach net [dict values $touched] {
-    set boxes [lmap guide [$net getGuides] {$guide getBox}]
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getInst] getBBox]
-      set inside 0
-      foreach box $boxes {
-        if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
-            && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
-        incr stale
-        puts "eco: [[$iterm getInst] getName] lies outside the guides of [$net getName]"
-        break
-      }
-    }
+  # The incremental route can leave a touched net on its old guides, such as
+  # the port net of a delay cell that legalization moved a row away from
+  # where repair put it. Each pin outside them gets guides on Metal1 to
+  # Metal3 that join it to the net's nearest guide.
+  set stale [eco_stale_nets [dict values $touched]]
+  foreach net $stale {
+    eco_join_guides $net
   }
-  if {$stale > 0} {
-    error "eco: $stale touched nets have pins outside their guides"
+  set stale [eco_stale_nets $stale]
+  if {[llength $stale] > 0} {
+    error "eco: [llength $stale] touched nets have pins outside their guides"
   }
   set missing 0
   set cleared 0
