@@ -85,7 +85,8 @@ handoff_views = $(HANDOFF_GDS_$(1)):$(1)/$(1).gds \
   $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/views/$(1)/$(1)_$(view).lib:$(1)/$(1)_$(view).lib) \
   $(HANDOFF_OUT_$(1))/layout/final.v:$(1)/$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT_$(1))/parasitics/$(corner).spef:$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc:$(1)/$(1)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc:$(1)/$(1)_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/views/$(1)/$(1)_$(mode)_resolved.sdc:$(1)/$(1)_$(mode)_resolved.sdc)
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) \
   scripts/kit_setup.sh:kit/kit_setup.sh scripts/withdrawn_shapes.txt:kit/withdrawn_shapes.txt \
   $(PLATFORM_DIR)/.inputs.sha256:kit/platform_inputs.sha256 $(PLATFORM_DIR)/MANIFEST:kit/MANIFEST
@@ -103,6 +104,9 @@ handoff:
 	exit $$missing
 	$(foreach level,$(HANDOFF_LEVELS),$(BLOCK_MAKE) BLOCK=$(level) -o $(abspath $(HANDOFF_DB_$(level))) abstract \
 	  ABSTRACT_DIR=$(abspath $(HANDOFF_DIR)/views/$(level)) ABSTRACT_FROM_DB=$(abspath $(HANDOFF_DB_$(level)));)
+	$(foreach level,$(HANDOFF_LEVELS),$(BLOCK_MAKE) BLOCK=$(level) resolved-sdc \
+	  RESOLVE_DB=$(abspath $(HANDOFF_DB_$(level))) RESOLVE_PARASITICS=$(abspath $(HANDOFF_OUT_$(level)))/parasitics \
+	  RESOLVE_DIR=$(abspath $(HANDOFF_DIR)/views/$(level));)
 	@missing=0; \
 	for view in $(HANDOFF_FILES); do \
 	  source=$${view%%:*}; target=$(HANDOFF_DIR)/$${view#*:}; \

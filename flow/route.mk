@@ -119,3 +119,22 @@ $(ROUTE_PICTURE): $(FINISH_DB) $(CURDIR)/scripts/layout_picture.py
 	  -rd source=$(BLOCK_BUILD_DIR)/finish/$(DESIGN_NAME).def -rd image=$@.new \
 	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd size=1000
 	mv $@.new $@
+
+# Constraints of both modes with the port budgets resolved on the finished
+# layout, for tools that do not load the sign-off command's sdc.tcl
+RESOLVE_DB ?= $(FINISH_DB)
+RESOLVE_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+RESOLVE_DIR ?= $(BLOCK_BUILD_DIR)/resolved
+.PHONY: resolved-sdc
+resolved-sdc:
+	@mkdir -p $(RESOLVE_DIR)
+	@for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(SDC_FILE) || echo $(SDC_SHIFT_FILE)); \
+	  RESOLVE_DB=$(RESOLVE_DB) RESOLVE_MODE=$$mode RESOLVE_SDC=$$sdc \
+	  RESOLVE_SPEF_SLOW=$(RESOLVE_PARASITICS)/slow_1p08V_125C.spef \
+	  RESOLVE_SPEF_FAST=$(RESOLVE_PARASITICS)/fast_1p32V_m40C.spef \
+	  RESOLVE_OUT=$(RESOLVE_DIR)/$(DESIGN_NAME)_$${mode}_resolved.sdc \
+	  timeout 1800 openroad -no_init -no_splash -exit $(CURDIR)/scripts/resolve_sdc.tcl 2>&1 \
+	    | awk '/^resolve_sdc:|ERROR|Error/ { print; fflush() }'; \
+	  test -s $(RESOLVE_DIR)/$(DESIGN_NAME)_$${mode}_resolved.sdc; \
+	done
