@@ -9,7 +9,7 @@ CHECKS_DIR := build/checks
 CHECKS_PLATFORM := build/platform/ihp-sg13g2
 CHECKS_STAGES := place clock groute route eco finish
 
-.PHONY: scan-shift-partition scan-shift-top scan-shift-selftest four-state four-state-selftest \
+.PHONY: antenna-probe scan-shift-partition scan-shift-top scan-shift-selftest four-state four-state-selftest \
         flat-timing flat-timing-selftest flat-timing-estimate
 
 # Scan shift settings
@@ -218,3 +218,12 @@ flat-timing-selftest:
 	! $(call flat_timing_case,fast_clock) FLAT_TIMING_SDC_func=$(FLAT_TIMING_SELFTEST_DIR)/inputs/fast_clock.sdc
 	grep -q 'FAIL setup WNS -.*negative slack' $(call flat_timing_case_log,fast_clock)
 	@echo "flat-timing-selftest: PASS"
+
+# Stricter antenna probe of both levels' GDS, recorded, not judged
+ANTENNA_PROBE_DIR := build/checks/antenna_probe
+antenna-probe:
+	@mkdir -p $(ANTENNA_PROBE_DIR)
+	scripts/antenna_probe.sh build/fsc_partition/finish/fsc_partition.gds fsc_partition $(ANTENNA_PROBE_DIR)/partition \
+	  | tee $(ANTENNA_PROBE_DIR)/partition.txt
+	scripts/antenna_probe.sh build/fsc_top/finish/fsc_top.gds fsc_top $(ANTENNA_PROBE_DIR)/top \
+	  | tee $(ANTENNA_PROBE_DIR)/top.txt
