@@ -172,6 +172,13 @@ check-floorplan-selftest: $(PLACE_DB) $(CHECK_SCRIPT)
 	grep -q 'FAIL orientation' $(SELFTEST_DIR)/check.log
 	@echo "check-floorplan-selftest: PASS"
 
+# Cell growth by class from the placed to the finished database
+.PHONY: cell-growth
+cell-growth:
+	GROWTH_PLACED_DB=$(PLACE_DB) GROWTH_FINISHED_DB=$(CHECK_FINISHED_DB) timeout 600 \
+	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/cell_growth.tcl 2>&1 \
+	  | awk '/^cell_growth:|ERROR|Error/ { print; fflush() }'
+
 # Layout picture of the placed database, drawn by KLayout from a DEF
 PICTURE := $(BLOCK_BUILD_DIR)/place/$(DESIGN_NAME).png
 PICTURE_DEF := $(BLOCK_BUILD_DIR)/place/$(DESIGN_NAME).def
