@@ -20,14 +20,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Build the tree
-# The cells' fanout limit of 8 holds on clock nets too, so each buffer
-# drives at most eight loads, and sg13g2_buf_8 drives eight with a sharp
-# edge. The root and every level are sg13g2_buf_8, because with
-# sg13g2_buf_16 in the list the tree took it for every level above the
-# leaves and for its delay buffers (19,400 um2, 9% of the cell area). The
-# levels are balanced across the gated branches so that the result
-# registers along the port edge stay near the mean arrival.
-clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# The cells' fanout limit of 8 holds on clock nets too, so each leaf buffer
+# drives at most eight sinks. Leaves are sg13g2_buf_8, which drive a cluster
+# of eight with a sharp edge, and the levels are balanced across the gated
+# branches so that the result registers along the port edge stay near the
+# mean arrival.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_8 -balance_levels -distance_between_buffers 100
 repair_clock_nets
