@@ -159,7 +159,7 @@ if {$routed} {
 # Note each cell, its master and its place before the edits
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # Track the nets that the edits touch
@@ -238,14 +238,17 @@ puts "eco: $eco_diodes diodes beside new gates that a block drives"
 # The repairs shift over a thousand unchanged cells by a site or a row to
 # make room, and the incremental global route does not follow a moved cell,
 # so its nets kept guides that missed its pins. Unchanged cells go back to
-# their places and are locked around detailed placement, then released.
+# their places and orientations, and are locked around detailed placement,
+# then released. A cell put back without its orientation lay mirrored in its
+# row and shorted the supply rails.
 set locked {}
 set restored 0
 dict for {name place} $before {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
       && [[$inst getMaster] getName] eq [lindex $place 0]} {
-    if {[$inst getLocation] ne [lrange $place 1 2]} {
+    if {[$inst getLocation] ne [lrange $place 1 2] || [$inst getOrient] ne [lindex $place 3]} {
+      $inst setOrient [lindex $place 3]
       $inst setLocation {*}[lrange $place 1 2]
       incr restored
     }
@@ -271,7 +274,7 @@ if {$routed} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       # A moved cell's nets are not marked for the incremental route, so
       # every pin of a new, resized or moved cell is connected again
       foreach iterm [$inst getITerms] {
