@@ -190,10 +190,46 @@ puts "eco: repairing the remaining misses"
 eco_upsize_electrical
 # Buffer removal crashes on the extracted database (UnbufferMove).
 repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
+
+# Keep hold repair off the reset trees
+# repair_timing weighs setup but not recovery, and a delay cell that it put
+# on the reset trunk for a removal check cost 512 result registers 1 ns of
+# recovery (-0.153 ns). Every net from a reset pin back through buffers to
+# its source is held for the hold repair.
+set reset_nets {}
+set pending {}
+foreach inst [$block getInsts] {
+  set reset [$inst findITerm RESET_B]
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    lappend pending [$reset getNet]
+  }
+}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[dict exists $reset_nets [$net getName]]} {
+    continue
+  }
+  dict set reset_nets [$net getName] $net
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate|inv)} [[[$driver getInst] getMaster] getName]]} {
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+set held [get_nets [dict keys $reset_nets]]
+if {[llength $held] != [dict size $reset_nets]} {
+  error "eco: [llength $held] of [dict size $reset_nets] reset tree nets found by name"
+}
+set_dont_touch $held
+puts "eco: [llength $held] reset tree nets held for the hold repair"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN] -setup_margin [flow_env ECO_SETUP_MARGIN]
 puts [format "eco: after repair, hold WNS %.3f ns fast, %.3f ns slow, in both modes" \
   [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+unset_dont_touch $held
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts [format "eco: after hold repair, slow-corner setup WNS %.3f ns" [sta::worst_slack -max -corner slow]]
 repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
@@ -292,7 +328,12 @@ if {$routed} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  # A block that routes globally past overflow does so here too
+  if {[flow_env ROUTE_ALLOW_OVERFLOW]} {
+    global_route -end_incremental -allow_congestion
+  } else {
+    global_route -end_incremental
+  }
 
   # Every pin of a touched net must lie in one of its new guides
   # The incremental route can leave a touched net on its old guides, such as
