@@ -230,6 +230,37 @@ repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN] -setup_margin [flow_
 puts [format "eco: after repair, hold WNS %.3f ns fast, %.3f ns slow, in both modes" \
   [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 unset_dont_touch $held
+
+# Delay the reset at the registers that still miss removal
+# Each reset net's missing pins get one delay cell of their own, which
+# leaves the trunk, and so the other registers' recovery, as it was.
+set margin [flow_env ECO_HOLD_MARGIN]
+set late_pins {}
+foreach inst [$block getInsts] {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [[$reset getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/RESET_B]
+  if {[get_property $pin slack_min] < $margin} {
+    dict lappend late_pins [[$reset getNet] getName] $pin
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+dict for {name pins} $late_pins {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + [$box xMin] / double($micron) / [llength $pins]}]
+    set y [expr {$y + [$box yMin] / double($micron) / [llength $pins]}]
+  }
+  set tag [llength [$block getInsts]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets $name]] -load_pins $pins \
+    -location [list $x $y] -buffer_name eco_reset_delay_$tag -net_name eco_reset_delay_net_$tag
+}
+puts [format "eco: %d registers on %d reset nets got a delay cell for removal; hold WNS %.3f ns fast" \
+  [llength [concat {*}[dict values $late_pins]]] [dict size $late_pins] [sta::worst_slack -min -corner fast]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts [format "eco: after hold repair, slow-corner setup WNS %.3f ns" [sta::worst_slack -max -corner slow]]
 repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
