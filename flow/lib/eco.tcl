@@ -167,9 +167,15 @@ foreach inst [$block getInsts] {
 # edits change, and every other net keeps its guides, so that the detailed
 # router lays it again as before. It has to start before the edits: started
 # after them, it gave the changed nets no new guides.
+# A block whose global route passes overflow is routed globally afresh
+# instead: its incremental route stopped on congestion (GRT-0116), and with
+# the congestion allowed the detailed router refused the guides (DRT-0352).
+set afresh [expr {[flow_env ROUTE_ALLOW_OVERFLOW] == 1}]
 if {$routed} {
   remove_fillers
-  global_route -start_incremental
+  if {!$afresh} {
+    global_route -start_incremental
+  }
 }
 
 # Apply the edits, then repair
@@ -359,9 +365,13 @@ if {$routed} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # A block that routes globally past overflow does so here too
-  if {[flow_env ROUTE_ALLOW_OVERFLOW]} {
-    global_route -end_incremental -allow_congestion
+  if {$afresh} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_global $stage -use_cugr
   } else {
     global_route -end_incremental
   }
