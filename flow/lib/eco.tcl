@@ -149,6 +149,32 @@ proc eco_join_guides {net} {
   }
 }
 
+# Mark every guide uncongested, as a full global route with congestion
+# allowed does
+# A block whose global route passes overflow needs its ECO's incremental
+# route to pass it too, where it stopped on GRT-0116. With -allow_congestion
+# the incremental route still marks the guides congested, and the detailed
+# router then refuses them (DRT-0352).
+proc eco_clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    if {[lsearch -exact [lmap guide $guides {$guide isCongested}] 1] < 0} {
+      continue
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      set layers [list [$guide getLayer] [$guide getViaLayer]]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net {*}$layers $rect 0
+      incr cleared
+    }
+  }
+  puts "eco: $cleared congested guides marked uncongested"
+}
+
 # Time a routed database on its extracted parasitics
 if {$routed} {
   route_extract $stage
@@ -167,15 +193,9 @@ foreach inst [$block getInsts] {
 # edits change, and every other net keeps its guides, so that the detailed
 # router lays it again as before. It has to start before the edits: started
 # after them, it gave the changed nets no new guides.
-# A block whose global route passes overflow is routed globally afresh
-# instead: its incremental route stopped on congestion (GRT-0116), and with
-# the congestion allowed the detailed router refused the guides (DRT-0352).
-set afresh [expr {[flow_env ROUTE_ALLOW_OVERFLOW] == 1}]
 if {$routed} {
   remove_fillers
-  if {!$afresh} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
 }
 
 # Apply the edits, then repair
@@ -365,13 +385,9 @@ if {$routed} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if {$afresh} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    route_global $stage -use_cugr
+  if {[flow_env ROUTE_ALLOW_OVERFLOW] == 1} {
+    global_route -end_incremental -allow_congestion
+    eco_clear_congested_guides
   } else {
     global_route -end_incremental
   }
