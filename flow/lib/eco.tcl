@@ -154,7 +154,8 @@ proc eco_join_guides {net} {
 # A block whose global route passes overflow needs its ECO's incremental
 # route to pass it too, where it stopped on GRT-0116. With -allow_congestion
 # the incremental route still marks the guides congested, and the detailed
-# router then refuses them (DRT-0352).
+# router then refuses them (DRT-0352). Antenna repair's own incremental route
+# marks them again.
 proc eco_clear_congested_guides {} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -428,6 +429,9 @@ if {$routed} {
   for {set round 1} {$round <= [flow_env ROUTE_ANTENNA_ROUNDS] && [route_antenna_nets $stage] > 0} {incr round} {
     repair_antennas [flow_env ANTENNA_CELL] -iterations 5 -ratio_margin 10
     check_placement -verbose
+    if {[flow_env ROUTE_ALLOW_OVERFLOW] == 1} {
+      eco_clear_congested_guides
+    }
     detailed_route -output_drc [file join $stage_dir drc_antenna_$round.rpt] \
       -droute_end_iter [flow_env ROUTE_END_ITER] -verbose 1
   }
