@@ -40,12 +40,9 @@ route_global groute -use_cugr
 estimate_parasitics -global_routing
 puts [format "route: before repair, slow-corner setup WNS %.3f ns; fast-corner hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-# Hold waits for the extracted parasitics of the first ECO round. Here the
-# port band's clock feed reads about 0.4 ns later at the fast corner than it
-# does once routed and extracted, and hold repair put two delay cells on
-# nearly every result port register (505 in the layout of 1b3281d).
 repair_design
 repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp
+repair_timing -hold -hold_margin [flow_env ROUTE_HOLD_MARGIN]
 detailed_placement
 check_placement -verbose
 
