@@ -17,15 +17,15 @@ export SDC_SHIFT_FILE = constraints/fsc_partition_shift.sdc
 # The core is sized from the cell and macro area at this utilization and
 # height to width ratio, with the synthesized cells grown by CELL_GROWTH to
 # their signed-off area. The layout of 1b3281d grew them by 30% (201,905 to
-# 262,458 um2). Of that growth, 39% was clock buffers, nearly all
-# sg13g2_buf_16, and 21% hold buffers, most of which global routing's
-# estimate of the port band's clock feed asked for. With hold repaired on
-# extracted parasitics only, the growth is estimated at 29%. Placement alone
-# adds 7%, and the floorplan check projects the placed area to sign-off by
-# SIGNOFF_GROWTH.
+# 262,458 um2), 39% of that growth in clock buffers, nearly all
+# sg13g2_buf_16, and 21% in hold buffers. A tree on sg13g2_buf_8 broke the
+# port skew limit, and hold repaired only in the ECO rounds put its delay
+# cells far from their registers, so the core is sized for that growth.
+# Placement alone adds 7%, and the floorplan check projects the placed area
+# to sign-off by SIGNOFF_GROWTH.
 export CORE_UTILIZATION = 0.52
-export CELL_GROWTH = 1.29
-export SIGNOFF_GROWTH = 1.20
+export CELL_GROWTH = 1.30
+export SIGNOFF_GROWTH = 1.21
 export CORE_ASPECT = 0.94
 export CORE_MARGIN = 10
 
