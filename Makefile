@@ -3,7 +3,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 export PLATFORM_DIR := $(CURDIR)/build/platform/ihp-sg13g2
-export NUM_CORES ?= 4
+# Every stage runs on 8 threads, whichever goal reaches it, so that a run
+# repeats and its content stamps agree
+export NUM_CORES := 8
 KIT_STAMP := $(PLATFORM_DIR)/.inputs.sha256
 BLOCK_MAKE := $(MAKE) --no-print-directory -f flow/block.mk
 WITHDRAWN := python3 scripts/check_withdrawn.py --names scripts/withdrawn_shapes.txt

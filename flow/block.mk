@@ -10,7 +10,9 @@ include flow/$(BLOCK)/config.mk
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR ?= $(CURDIR)/build/platform/ihp-sg13g2
 export BLOCK_BUILD_DIR := $(CURDIR)/build/$(BLOCK)
-export NUM_CORES ?= 4
+# The routing stages set 8 threads for themselves and for the stages they
+# need, so every stage takes 8, whichever goal reaches it
+export NUM_CORES := 8
 KIT_STAMP := $(PLATFORM_DIR)/.inputs.sha256
 # Time limit of each tool run
 # The top's detailed route and its ECO each take about an hour and a half.
