@@ -110,6 +110,33 @@ puts [format "route: before repair, slow-corner setup WNS %.3f ns; fast-corner h
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 repair_design
 repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp
+
+# Take out chains of rebuffer cells and repair again without buffering
+# Setup repair can string dozens of rebuffer cells along one path and then
+# fail on it. On the shot cycle counter it strung 72, and the path missed by
+# 1.60 ns once they were legalized.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
+        dict set chained [$inst getName] 1
+      }
+    }
+  }
+}
+puts "route: [dict size $chained] rebuffer cells in chains removed"
+if {[dict size $chained] > 0} {
+  remove_buffers {*}[dict keys $chained]
+  repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp -skip_buffering
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin [flow_env ROUTE_HOLD_MARGIN]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
