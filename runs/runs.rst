@@ -25,6 +25,9 @@ top, buffers at east end  fcc3ce9  global route     -1.962   -8.378   -0.006   n
 top, routing capped       59b7058  sign-off         -0.681   -0.785   -0.051   8,186 (a) 3315  391,665      `top_third_pass.rst`_
 top, channels open        daa5ab0  sign-off         +0.147   0.000    +0.011   0         79    393,950      `top_fourth_pass.rst`_
 top, pin slots, two ECOs  6e3ed60  sign-off         +0.232   0.000    +0.068   0         0     393,957      `top_fourth_pass.rst`_
+partition, buf_8 tree     b6d00ac  sign-off         +0.138   0.000    +0.002   2         1     251,563      `partition_utilization.rst`_
+partition, ECO-only hold  14d2155  ECO round 1      -2.823   --       -0.066   0         4     --           `partition_utilization.rst`_
+partition, 52% outline    c82e04b  sign-off         +0.053   0.000    +0.066   0         0     252,733      `partition_utilization.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. The top's global-route overflow
@@ -64,3 +67,4 @@ failing test. CI runs the coverage check from commit 27ed34a on.
 .. _partition_eco.rst: partition_eco.rst
 .. _top_third_pass.rst: top_third_pass.rst
 .. _top_fourth_pass.rst: top_fourth_pass.rst
+.. _partition_utilization.rst: partition_utilization.rst
