@@ -28,6 +28,7 @@ top, pin slots, two ECOs  6e3ed60  sign-off         +0.232   0.000    +0.068   0
 partition, buf_8 tree     b6d00ac  sign-off         +0.138   0.000    +0.002   2         1     251,563      `partition_utilization.rst`_
 partition, ECO-only hold  14d2155  ECO round 1      -2.823   --       -0.066   0         4     --           `partition_utilization.rst`_
 partition, 52% outline    c82e04b  sign-off         +0.053   0.000    +0.066   0         0     252,733      `partition_utilization.rst`_
+top, on 52% partition     9e18da7  sign-off         +0.163   0.000    +0.073   0         0     393,260      `top_fifth_pass.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. The top's global-route overflow
@@ -68,3 +69,4 @@ failing test. CI runs the coverage check from commit 27ed34a on.
 .. _top_third_pass.rst: top_third_pass.rst
 .. _top_fourth_pass.rst: top_fourth_pass.rst
 .. _partition_utilization.rst: partition_utilization.rst
+.. _top_fifth_pass.rst: top_fifth_pass.rst

@@ -10,18 +10,14 @@ descriptors to eight line-generator ports, and holds the AXI4-Lite slave,
 program load and shot timing. The core retires 480 M gates/s, and a readout
 result changes the program flow within 10 cycles.
 
-![Signed-off partition](runs/fsc_partition_signoff.png)
+![Partition and top, drawn from their GDS](runs/fsc_top_gds_small.png)
 
-The signed-off partition (commit 1b3281d): the frame pair (upper) and the
-program pair (lower) in the west column, each pair facing across its channel,
-above the port band that holds the result registers, with every port on the
-south edge.
-
-![Signed-off top](runs/fsc_top_route.png)
-
-The top (layout of commit 6e3ed60): the four partitions as outlines around
-the central strip, the AXI wires in the north channel and the scan wires in
-the south one.
+The top (layout of commit 9e18da7), drawn from its GDS with the four
+partitions' own layout in it: the SRAM pairs in each partition's outer
+column, the readout, crossbar and generator logic in the central strip, and
+the TopMetal2 supply straps across the whole die. The partition alone is in
+`runs/fsc_partition_gds.png`. Both pictures are drawn by
+`make pictures-gds` (`scripts/layout_picture.py`).
 
 ## Targets and results
 
@@ -29,52 +25,56 @@ Figures come from the runs named in the last column, on the commit given.
 Figures that rest on the partition's abstract views or on estimated
 parasitics are estimates. Both levels' sign-off figures are recorded in
 `runs/signoff.csv`, which `signoff run ... --record` writes. The partition's
-layout was made at commit 1b3281d, and its sign-off run was repeated on the
-current bench at commit 7f5524e.
+layout was made at commit c82e04b and the top's at commit 9e18da7; the
+layouts of 1b3281d and 6e3ed60 that passed sign-off before are replaced.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | partition sign-off run, bench run `test=workload`, 7f5524e |
-| Feedforward latency | at most 10 cycles | 10 cycles taken, 9 untaken | same run, `test=feedforward` |
-| Bench runs | all pass | 12 of 12 runs at both levels, and 24 of 24 gate-level runs on each level's two netlists | partition sign-off run, 7f5524e; top sign-off run, 27ed34a |
+| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | partition sign-off run, bench run `test=workload`, c82e04b; the same on both final netlists (`make latency`, runs/rebanking.rst) |
+| Feedforward latency | at most 10 cycles | 10 cycles taken, 9 untaken | same runs, `test=feedforward` |
+| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, and 24 of 24 gate-level runs at each level | partition sign-off run, c82e04b; top sign-off run, 9e18da7 |
 | Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | same runs |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | same runs |
-| Partition setup, routed | WNS 0 or better | +0.113 ns | partition sign-off run, 7f5524e |
-| Partition hold, routed | 0 or better | +0.062 ns (fast corner) | same run |
+| Partition setup, routed | WNS 0 or better | +0.053 ns (`instruction[41]` to the upper program bank's address) | partition sign-off run, c82e04b |
+| Partition hold, routed | 0 or better | +0.066 ns (fast corner, `load_data[16]` to the lower program bank's data pin) | same run |
 | Partition routing, DRC and LVS | clean | clean | same run |
-| Partition port skew | at most 0.5 ns | 0.320 ns (slow corner, 1,597 port registers) | same run |
-| Partition slew and capacitance | within the cells' limits | no pin over | same run |
-| Partition power and static IR drop | IR drop 1.5% | 8.63 mW, 0.14% (1.67 mV) | same run |
-| Top setup, slow corner | WNS 0 or better | +0.232 ns (`gen_ready_i[5]` to a crossbar buffer's clock gate) | top sign-off run, 27ed34a |
-| Top hold | 0 or better | +0.068 ns at the fast corner (`u_part3` descriptor to the crossbar's input buffer) | same run |
-| Top recovery in shift mode | 0 or better | +29.7 ns against one shift period | same run |
-| Top routing, antenna, DRC and LVS | clean | clean (0 router violations, 0 antenna nets, 0 DRC violations, LVS matched); a stricter antenna probe flags two gates (see Status) | same run |
-| Top port skew | at most 0.5 ns | 0.298 ns (clk, slow corner, 942 port registers), 0.105 ns (ctl_clk) | same run |
-| Top clock slew | at most 150 ps at typical | 125.5 ps | same run |
-| Top slew and capacitance | within the cells' limits | no pin over (worst slew 2.464 ns against 2.507 ns) | same run |
-| Top power and static IR drop | IR drop 1.5% | 46.55 mW, 0.65% on VSS, 0.19% on VDD (the partitions' own drop of 0.14% comes on top) | same run |
-| Flat timing on sign-off outputs | no negative slack | setup +0.265 ns and hold +0.224 ns at the slow corner, setup +2.072 ns and hold +0.062 ns at the fast corner, in both modes | `make flat-timing`, 27ed34a top and 7f5524e partition |
-| clk and ctl_clk mean insertion delay | equal | 0.097 ns apart (slow), 0.076 ns (fast) | top clock stage log, 6e3ed60 |
-| Partition utilization | 52 +/- 1.5% | 50.9% placed, 54.2% after routing and ECO | `make check-floorplan`, ba42872; sign-off run, 1b3281d |
-| Outline aspect | at most 1.4:1 | partition 1.06:1 (1,236.5 x 1,168.0 um), top 1.13:1 (2,533.4 x 2,865.2 um) | `make check-floorplan`, top floorplan log, 6db2e9e |
-| Channels between partitions | at most 40 um | 39.84 um | top floorplan log, 6db2e9e |
-| Withdrawn SRAM shapes | none in any view or netlist | none in 339 files | `make check-withdrawn`, fcc3ce9 |
-| Scan chains | every chain shifts | 4 of 4 in the signed-off partition (2,006 flops); 16 of 16 through the partitions in the top's finished database (10,685 flops) | `make scan-shift-partition`, fcc3ce9; `make scan-shift-top`, 27ed34a |
-| Unknown outputs after reset | none | none in 2,096 checks | `make four-state`, ba42872 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fsc_partition.toml --record`, 7f5524e |
-| Release run from a clean checkout | every step passes | 13 of 13 steps pass, both levels SIGNOFF PASS | `make signoff`, d6f1320 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/fsc_top.toml`, 031b8c0, on the layout of 6e3ed60; figures recorded by the `--record` run at 27ed34a |
+| Partition port skew | at most 0.5 ns | 0.216 ns (slow corner, 1,597 port registers) | same run |
+| Partition slew and capacitance | within the cells' limits | one SRAM output at 64.87 fF against 64 fF (pending, see Status); no other pin over | same run |
+| Partition clock slew | at most 150 ps at typical | 57.3 ps | same run |
+| Partition power and static IR drop | IR drop 1.5% | 8.26 mW, 0.13% on VSS, 0.07% on VDD | same run |
+| Partition utilization | 52 +/- 1.5% at the final database | 51.2% signed off; 48.7% placed, 51.8% projected to sign-off | `make check-floorplan`, c82e04b |
+| Partition outline | die area at most 1,520,000 um2, at most 1.4:1 | 1,263.4 x 1,194.5 um, 1,509,060 um2, 1.06:1 | same run; partition sign-off run |
+| Top setup, slow corner | WNS 0 or better | +0.163 ns (`shot_cycles[0]` to `u_part2/run_stop_i`) | top sign-off run, 9e18da7 |
+| Top hold | 0 or better | +0.073 ns at the fast corner (a crossbar buffer's line register to `gen_desc_o[703]`'s scan input) | same run |
+| Top recovery | 0 or better | +1.605 ns (func, slow corner); +30.0 ns against one shift period | same run |
+| Top routing, antenna, DRC and LVS | clean | clean | same run |
+| Top port skew | at most 0.5 ns | 0.380 ns (clk, slow corner, 941 port registers), 0.071 ns (ctl_clk) | same run |
+| Top clock slew | at most 150 ps at typical | 97.6 ps | same run |
+| Top slew and capacitance | within the cells' limits | no pin over (worst slew 2.266 ns against 2.507 ns, capacitance 264.5 fF against 300 fF) | same run |
+| Top power and static IR drop | IR drop 1.5% | 45.13 mW, 0.43% on VDD, 0.17% on VSS (the partition's own drop of 0.13% comes on top) | same run |
+| Top outline | die area at most 7,620,000 um2, at most 1.4:1 | 2,586.7 x 2,918.2 um, 7,548,600 um2, 1.13:1 | `make check-floorplan-top`, 9e18da7; top sign-off run |
+| Flat timing on sign-off outputs | no negative slack | setup +0.040 ns and hold +0.239 ns at the slow corner, setup +2.062 ns and hold +0.066 ns at the fast corner, in both modes | `make flat-timing`, 9e18da7 top and c82e04b partition |
+| clk and ctl_clk mean insertion delay | equal | 0.013 ns apart (slow), 0.090 ns (fast) | top clock stage log, 9e18da7 |
+| Channels between partitions | at most 40 um | 39.84 um | `make check-floorplan-top`, 9e18da7 |
+| Cells, signed-off layouts | about 76,000 placed cells | partition 14,395 without fill (66,746 with 52,351 fill cells), top 26,626 without fill (102,803 with 76,177); four partitions and the top 84,206 without fill; no tap cells | finished databases of c82e04b and 9e18da7 |
+| Cells, placed | -- | partition 12,323, top 21,007; four partitions and the top 70,299 | placed databases, same commits |
+| Cells, planned from the first synthesis | -- | partition corrected from 16,000 to 9,215 synthesized cells (runs/first_synthesis.rst); today 9,313 for the partition and 18,494 for the top, buffers included | `make synth-partition`, 32b505d; synthesis logs, c82e04b and 9e18da7 |
+| Withdrawn SRAM shapes | none in any view or netlist | none in 112 files | `make check-withdrawn` in CI, 405a682 |
+| Scan chains | every chain shifts, and unloads its reset values | 4 of 4 in the partition (2,006 flops), 16 of 16 through the partitions in the top (10,685 flops), each register cleared by reset except those listed in `scripts/scan_shift/registers_without_reset.txt` | `make scan-shift-partition` and `make scan-shift-top`, 9e18da7 |
+| Unknown outputs after reset | none | none in 2,096 checks | `make four-state` in CI, 405a682 |
+| Stricter antenna probe | ratio at most 220 where the probe flags | worst 202.8 at both levels (739.4 at the top before) | `make antenna-probe`, 9e18da7 (runs/top_fifth_pass.rst) |
+| Sign-off, partition | SIGNOFF PASS | 28 checks pass; electrical fails on the one SRAM output in `signoff/pending`, so the verdict is SIGNOFF FAIL on the full run and open with the row | `signoff run signoff/fsc_partition.toml --record`, c82e04b |
+| Sign-off, top | SIGNOFF PASS | 29 checks pass; levels fails only because the partition's report fails, which `signoff/pending` lists | `signoff run signoff/fsc_top.toml --record`, 9e18da7 |
 
 ## Status
 
-The partition passes sign-off (SIGNOFF PASS, commit 7f5524e, on the layout of
-commit 1b3281d). The top passes it too (SIGNOFF PASS, commit 031b8c0, on the
-layout of commit 6e3ed60). `make signoff` from a clean checkout of commit
-d6f1320 rebuilt both levels to the same figures and passed every step
-(runs/release.rst). The RTL is frozen at commit 740bfe8: it has not
-changed since, both levels' benches pass on the RTL and on both netlists from
-random register values, equivalence and coverage pass, and `make ci` runs
-coverage and the mutation check on every landing.
+The partition was made again on a core sized for its measured growth, and
+its utilization at sign-off is 51.2% (runs/partition_utilization.rst). It
+passes 28 of sign-off's checks. One SRAM output is 1.4% over its
+capacitance limit and stands in `signoff/pending`, so the partition is not
+signed off. The top was made again on the partition's new views
+(runs/top_fifth_pass.rst). It passes every check of its own (29), and fails only the levels check, because the partition's report fails; that row is pending too. The RTL is frozen at commit 740bfe8:
+it has not changed since.
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -83,28 +83,48 @@ for measurement results, loads refused per partition, resets synchronized on
 assertion), the self-checking bench (twelve runs at both levels, every
 control mutant caught), the kit set-up with the withdrawn-shape check, the
 constraints of both modes at both levels, the scan shift, four-state and
-flat timing scripts with their self-tests, and both levels to GDS with their
-sign-off. Two ECO rounds on each routed level repair its hold, port skew,
-slew and capacitance misses while every unchanged net keeps its global-route
-guides (runs/partition_eco.rst). The top routes with no global-route overflow
-and no router violation since its channels' vertical layers were opened
-(runs/top_fourth_pass.rst).
+flat timing scripts with their self-tests, and both levels to GDS. Two ECO
+rounds on each routed level repair its hold, port skew, slew and capacitance
+misses while every unchanged net keeps its global-route guides
+(runs/partition_eco.rst). Since the last release run the flow also:
+
+- checks the partition's utilization on the finished database
+  (`make check-floorplan`), which failed at 54.2% on the layout of 1b3281d;
+- stamps each stage with the values of the settings that its scripts read,
+  so a setting given on make's command line redoes the stage, and runs every
+  stage on 8 threads whichever goal reaches it;
+- puts a diode beside each gate that an ECO adds on a net that a partition
+  drives, and the stricter antenna probe (`make antenna-probe`) now reads at
+  most 202.8 at both levels;
+- extends the top's TopMetal2 straps to the die's edges, writes the top's
+  timing views on extracted parasitics, and adds constraints with resolved
+  port budgets to the hand-off (`make handoff`);
+- streams the top's GDS without the doubled standard-cell and via shapes;
+- unloads the scan chains after a reset (`make scan-shift-partition`), which
+  catches the slot waiting-flag fault that the mutation run cannot see;
+- measures the rebanking latencies on the RTL and on the final netlists
+  (`make latency`, runs/rebanking.rst).
 
 Open:
 
-- The routing stages' content stamps cover `flow/route.mk`, which holds their
-  settings (rounds, margins, the second ECO round's script), but not a
-  setting given on make's command line. A stage run with such a setting is
-  not redone when the setting is dropped.
-- A stricter copy of the kit's antenna deck, run on the top's GDS as a probe,
-  flags two gates over a ratio of 220 (limit 200) that sign-off passes: a
-  hold buffer that repair added on a partition-driven net after the diodes
-  were placed (ratio 739), and one latest-result register (225)
-  (runs/top_fourth_pass.rst). The ECO does not yet put diodes beside the
-  gates that it adds on partition-driven nets.
-- One partition mutant survives: a slot's waiting flag that is never reset
-  cannot be seen in functional mode, because a take always sets the flag and
-  the slot's clock runs only while it is taken or busy.
+- The partition's SRAM output `u_frame.u_frame_low.u_sram/B_DOUT[11]` drives
+  64.87 fF against 64 fF at the slow corner. The flow's extraction read it
+  under the limit. The fix is for the ECO to buffer every SRAM output over
+  60 fF; that reroutes the partition and changes its views, so the top must
+  be run again. Not done.
+- `make signoff` has not been run from a clean checkout on these layouts,
+  and there is no release 1.0: the last release run is of commit d6f1320
+  (runs/release.rst), and `signoff run --release` needs nothing open.
+- The integration notes (doc/integration.rst) give the layout figures of the
+  release run of d6f1320 (outline 2,533.4 x 2,865.2 um, pins, insertion
+  delays, IR drop); they are to be brought to the new layouts.
+- The clock tree is most of the partition's growth from placement (22,952
+  um2 of 35,707). A tree on `sg13g2_buf_8` took 9,000 um2 less but broke
+  the port skew and clock slew limits after routing.
+- One partition mutant survives the sign-off mutation run: a slot's waiting
+  flag that is never reset cannot be seen by the benches, because a take
+  always sets the flag and the slot's clock runs only while it is taken or
+  busy. The scan shift check's unload after reset catches it in the netlist.
 - The generator port registers sit in an array about 350 um deep, not within
   50 um of their pins as planned, because their area does not fit a 50 um
   band (runs/top_placement.rst). The AXI output registers sit in the strip,
@@ -114,6 +134,10 @@ Open:
   needs a reset edge: the reset synchronizers' stages can start low, and a
   clock-gated register then sees neither a clock nor a reset edge. The bench
   therefore releases both resets for eight cycles before asserting them.
+- The partition's abstract carries no antenna values and the kit's
+  fast-corner SRAM views are characterized at -55 C against -40 C for the
+  cells (doc/integration.rst). Neither level's sign-off checks metal
+  density.
 
 ## Building and testing
 
