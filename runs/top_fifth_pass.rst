@@ -44,6 +44,18 @@ now runs on 8 threads whichever goal reaches it (commit 3878e55). The
 partition's placement on 4 and on 8 threads gave the same database, byte
 for byte.
 
+A setting given on make's command line now redoes the stage that reads it.
+The partition's floorplan stamp, written in an empty folder, then made again
+unchanged, and then with ``CORE_MARGIN=12`` on the command line:
+
+.. code-block:: text
+
+  == first
+  content_stamp: inputs of floorplan changed
+  == again
+  == override CORE_MARGIN=12
+  content_stamp: inputs of floorplan changed
+
 Rebuffer chains at global route
 -------------------------------
 
@@ -136,5 +148,7 @@ IR drop VDD / VSS                0.19% / 0.65%           0.43% / 0.17%
 Cells without fill               not counted             26,626
 ================================ ======================= =======================
 
-Not run on these layouts: ``make signoff`` from a clean checkout, and
-``make handoff``.
+``make handoff`` on the working build of commit d43f0a5 passed with 30
+views, the top's Liberty now on extracted parasitics and both modes'
+resolved constraints among them. It is not the release hand-off. Not run on
+these layouts: ``make signoff`` from a clean checkout.
