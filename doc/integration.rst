@@ -11,37 +11,49 @@ interface*), and the structure and budgets in the specification
 (*Zippeite-FSC specification*). These notes give what you need to place,
 clock, reset, power, test and time the block in your chip.
 
-Figures come from the release run, that is ``make signoff`` in a clean
-checkout of commit d6f1320 (``runs/release.rst``), which rebuilt the layouts
-signed off at commits 1b3281d (partition) and 6e3ed60 (top) to the same
-figures. Where a figure comes from another run, the run is named beside it.
-Figures that depend on the layout (outline, pin positions, insertion delays,
-slacks, IR drop and chain lengths) change with the layout.
+The layouts described here are the partition's of commit c82e04b and the
+top's of commit 9e18da7. Each figure names the run that gave it. Most come
+from the top's finished database, its clock stage log and the sign-off runs
+of both levels on these layouts. A few figures that need a run of their own
+have not been made again on these layouts and still come from the release
+run, that is ``make signoff`` in a clean checkout of commit d6f1320
+(``runs/release.rst``), whose layouts were 2,533.44 x 2,865.24 um (top) and
+1,236.48 x 1,168.02 um (partition). Those figures say so beside them. Figures
+that depend on the layout (outline, pin positions, insertion delays, slacks,
+IR drop and chain lengths) change with the layout.
 
 Outline and pins
 ----------------
 
-The block is 2,533.44 x 2,865.24 um, and each partition 1,236.48 x
-1,168.02 um. The strip runs from y = 1,179.36 to 1,685.88 um, and the channel
-between the partition columns from x = 1,246.56 to 1,286.40 um. All signal
-pins lie on the strip's two ends or in the mouths of that channel. The table
-gives the pins of the release run's finished database, which the LEF written
-by ``make handoff`` repeats.
+The block is 2,586.72 x 2,918.16 um, and each partition 1,263.36 x
+1,194.48 um. The lower left corners of ``u_part0`` and ``u_part1`` are at
+(10.08, 1,712.34) and (1,313.28, 1,712.34) in the north row, and those of
+``u_part2`` and ``u_part3`` at (10.08, 11.34) and (1,313.28, 11.34) in the
+south row, which is mirrored about the x axis. The strip runs from
+y = 1,205.82 to 1,712.34 um, and the channel between the partition columns
+from x = 1,273.44 to 1,313.28 um. All signal pins lie on the strip's two ends
+or in the mouths of that channel. The table gives the pins of the top's
+finished database of 9e18da7 (``build/fsc_top/finish/fsc_top.odb``), which
+the LEF written by ``make handoff`` repeats. Spans are given between pin
+centres.
 
 ======= ==================================== ============================= ======================== =====================================================
 Edge    Ports                                Layer and pin shape           Span along the edge (um) Order
 ======= ==================================== ============================= ======================== =====================================================
-west    ``rdo_*``, ``clk``, ``rst_n``        46 on Metal3, 1.0 x 0.2 um    y 1,198.26 to 1,670.76,  north to south: lane 0 (``rdo_valid_i``, ``rdo_ack_o``,
+west    ``rdo_*``, ``clk``, ``rst_n``        46 on Metal3, 1.0 x 0.2 um    y 1,224.72 to 1,697.22,  north to south: lane 0 (``rdo_valid_i``, ``rdo_ack_o``,
                                                                            10.5 um pitch            ``rdo_value_i``, ``rdo_qubit_i`` bits 0 to 7), lane 1,
-                                                                                                    ``clk`` (y 1,439.76), ``rst_n``, lane 2, lane 3
-east    ``gen_*``                            824 on Metal3, 0.72 x 0.2 um  y 1,199.52 to 1,665.72,  eight bands of 63.3 um, line 0 northmost, each holding
-                                                                           0.42 um pitch            its line's 103 pins over 42.8 um in the pin placer's
-                                                                                                    order
-north   ``s_axi_*``, ``shot_*``,             83 on Metal2 and 39 on        x 1,247.04 to 1,286.40,  the pin placer's order (``ctl_rst_n`` at x 1,248.48,
-        ``ctl_clk``, ``ctl_rst_n``           Metal4, 0.2 x 0.72 um         0.48 um pitch per layer  ``ctl_clk`` at x 1,284.48)
-south   ``scan_en``, ``test_mode``,          34 on Metal2, 0.2 x 0.72 um   x 1,246.56 to 1,273.92,  the pin placer's order, ``scan_en`` and ``test_mode``
+                                                                                                    ``clk`` (y 1,466.22), ``rst_n``, lane 2, lane 3
+east    ``gen_*``                            824 on Metal3, 0.72 x 0.2 um  y 1,225.98 to 1,692.18,  eight bands of 42.8 um, line 0 northmost, each holding
+                                                                           0.42 um pitch            its line's 103 pins in the pin placer's order
+north   ``s_axi_*``, ``shot_*``,             83 on Metal2 and 39 on        x 1,273.92 to 1,313.28,  the pin placer's order (``ctl_rst_n`` at x 1,274.88,
+        ``ctl_clk``, ``ctl_rst_n``           Metal4, 0.2 x 0.72 um         0.48 um pitch per layer  ``ctl_clk`` at x 1,311.36)
+south   ``scan_en``, ``test_mode``,          34 on Metal2, 0.2 x 0.72 um   x 1,273.44 to 1,300.80,  the pin placer's order, ``scan_en`` and ``test_mode``
         ``scan_in``, ``scan_out``                                          0.48 um pitch            westmost
 ======= ==================================== ============================= ======================== =====================================================
+
+The generator bands start 63.0 to 63.4 um apart, except those of lines 3 and
+4, which abut (line 3 from y 1,459.08 to 1,501.92 um and line 4 from 1,415.82
+to 1,458.66 um).
 
 Take the order within the generator bands and on the north and south edges
 from the LEF, because it follows no bit order. The LEF obstructs Metal1 to
@@ -71,26 +83,29 @@ between them is already inside the slacks below.
 =============================================== =========== =========== ==============================================
 Figure                                          Slow corner Fast corner Run
 =============================================== =========== =========== ==============================================
-``clk`` mean insertion delay at the tree        3.874 ns    1.878 ns    top clock stage log of the release run (the
-                                                                        layout of 6e3ed60 gave the same)
-``ctl_clk`` mean insertion delay at the tree    3.971 ns    1.802 ns    same
-difference at the tree                          0.097 ns    0.076 ns    same
-``clk`` mean register arrival, routed           3.738 ns    1.617 ns    top sign-off of the release run
-``ctl_clk`` mean register arrival, routed       3.913 ns    1.666 ns    same
-hold slack from ``clk`` to ``ctl_clk``          0.423 ns    0.135 ns    OpenSTA on the release run's sign-off netlist
-                                                                        and SPEF, ``constraints/fsc_top_func.sdc``
+``clk`` mean insertion delay at the tree        3.581 ns    1.748 ns    top clock stage log of 9e18da7
+                                                                        (``build/fsc_top/clock/clock.log``)
+``ctl_clk`` mean insertion delay at the tree    3.594 ns    1.657 ns    same
+``ctl_clk`` less ``clk`` at the tree            +0.013 ns   -0.090 ns   same
+``clk`` mean register arrival, routed           3.519 ns    1.521 ns    top sign-off run of 9e18da7
+``ctl_clk`` mean register arrival, routed       3.473 ns    1.484 ns    same
+hold slack from ``clk`` to ``ctl_clk``          0.423 ns    0.135 ns    release run of d6f1320, not made again: OpenSTA
+                                                                        on that run's sign-off netlist and SPEF,
+                                                                        ``constraints/fsc_top_func.sdc``
 hold slack from ``ctl_clk`` to ``clk``          0.519 ns    0.170 ns    same
-``clk`` pin capacitance                         0.165 pF    0.169 pF    Liberty views of ``make handoff`` on the
-                                                                        release run (estimates, see Views)
-``ctl_clk`` pin capacitance                     0.021 pF    0.021 pF    same
+``clk`` pin capacitance                         0.1678 pF   0.1436 pF   Liberty views of ``make handoff`` on the
+                                                                        layouts of c82e04b and 9e18da7 (estimates,
+                                                                        see Views)
+``ctl_clk`` pin capacitance                     0.0295 pF   0.0244 pF   same
 =============================================== =========== =========== ==============================================
 
 The hold slack from ``clk`` to ``ctl_clk`` is the most that ``ctl_clk`` may
 lag ``clk`` at the pins, and the hold slack from ``ctl_clk`` to ``clk`` the
-most that it may lead. Both are the same in the shift mode. Keep the offset
-between the two pins well inside the fast-corner figures, and time the paths
-between the domains at chip level with both clocks propagated from their
-common source.
+most that it may lead. Both are the same in the shift mode. These two slacks
+are of the release run's layout of 6e3ed60 and have not been measured on the
+layout of 9e18da7. Keep the offset between the two pins well inside the
+fast-corner figures, and time the paths between the domains at chip level
+with both clocks propagated from their common source.
 
 Port budgets count from the clock as the block's registers see it, that is
 from the mean insertion delay after the edge at the pin (see Port budgets).
@@ -133,8 +148,9 @@ Reset asserted alone        Effect
 
 The functional constraints bound the wire from each reset pin to its first
 synchronizer stage by one period of its clock (8.333 and 16.666 ns) and skip
-its hold. The release run's sign-off left 3.63 ns (``rst_n``) and 12.01 ns
-(``ctl_rst_n``) on these bounds at the slow corner. With ``test_mode`` high
+its hold. The sign-off of the release run of d6f1320 left 3.63 ns
+(``rst_n``) and 12.01 ns (``ctl_rst_n``) on these bounds at the slow corner,
+and they have not been measured again on the layout of 9e18da7. With ``test_mode`` high
 both resets bypass their synchronizers and act from the pin. The shift
 constraints bound them by one shift period (40 ns), so your tester must move
 them only between shift cycles.
@@ -159,8 +175,11 @@ constraint files). Inputs are driven by ``sg13g2_buf_4`` and outputs load
 20 fF in both modes. Setup uncertainty is 3% of the period (0.25 ns on
 ``clk``, 0.50 ns on ``ctl_clk``), hold uncertainty 50 ps, and cells and wires
 carry 5% derates. The slacks are the worst over the group's inputs and
-outputs, from OpenSTA on the release run's sign-off netlist and SPEF, which
-gives the sign-off's worst slacks to within 4 ps.
+outputs, from OpenSTA on the sign-off netlist and SPEF of the release run of
+d6f1320, which gave that run's worst sign-off slacks to within 4 ps. They have
+not been measured again on the layout of 9e18da7. For the outputs, the top
+sign-off run of 9e18da7 gives a worst setup slack of +1.751 ns (slow) and a
+worst hold slack of +0.102 ns (fast) over all groups.
 
 ============================== =========== ============== ============== =========== ===========
 Ports, functional mode         Clock       Input delay,   Output delay,  Setup slack Hold slack
@@ -177,31 +196,31 @@ In the functional mode ``scan_en`` and ``test_mode`` must be low, and the
 constraints hold them there by case analysis. In the shift mode both clocks
 run at 40 ns with 1.2 ns setup uncertainty, ``scan_en`` and ``test_mode`` are
 high, and each port has an external delay of 0.1 to 20.0 ns (inputs) or 0.0
-to 20.0 ns (outputs) on its functional clock. The release run's sign-off gave
-+14.178 ns setup (slow) and +0.068 ns hold (fast) in that mode. The sign-off
+to 20.0 ns (outputs) on its functional clock. The top sign-off run of
+9e18da7 gave +14.010 ns setup (slow) and +0.073 ns hold (fast) in that mode. The sign-off
 configuration lists the same budgets as ``[[timing.port]]`` entries in
 ``signoff/fsc_top.limits.toml`` and ``signoff/fsc_top.toml``.
 
 Power
 -----
 
-The block's supply pins are 57 VDD and 57 VSS straps on TopMetal2, 10 um wide
-at a 50 um pitch, running east to west from x = 10.08 to 2,523.36 um. The VSS
-straps are centred at y = 21.34 + 50\ *k* um and the VDD straps at
-y = 35.34 + 50\ *k* um, for *k* = 0 to 56. Below them, pairs of 2.2 um
-TopMetal1 straps every 120 um carry the supplies down to the Metal1 rails of
-the strip and the channels, with one pair in the middle of each channel. Where
-the TopMetal2 straps cross a partition they join its TopMetal1 supply pins
-(20 per net), and each partition carries a grid of its own on Metal1, Metal5
-and TopMetal1.
+The block's supply pins are 58 VDD and 58 VSS straps on TopMetal2, 10 um wide
+at a 50 um pitch, running east to west over the whole width of the die, from
+x = 0 to 2,586.72 um. The VSS straps are centred at y = 21.34 + 50\ *k* um and
+the VDD straps at y = 35.34 + 50\ *k* um, for *k* = 0 to 57. Below them, pairs
+of 2.2 um TopMetal1 straps every 120 um carry the supplies down to the Metal1
+rails of the strip, and one pair runs the length of the channel in its middle.
+Where the TopMetal2 straps cross a partition they join its TopMetal1 supply
+pins (21 per net), and each partition carries a grid of its own on Metal1,
+Metal5 and TopMetal1. These figures are read from the top's finished database
+of 9e18da7 and the partition's LEF of c82e04b.
 
-TopMetal2 is the kit's top layer, so you join the straps at their west and
-east ends, with straps of your grid on the same pitch and offsets. The LEF
-obstructs TopMetal2 over the whole outline, the 10.08 um margins beyond the
-strap ends included. The layout holds no other TopMetal2 shape, because the
-top routes signals up to TopMetal1 only, so nothing in the block stands in the
-way of an extension into the margin. A router that honours the obstruction
-will refuse it, though, so draw the extensions as fixed special wires.
+TopMetal2 is the kit's top layer, so you join the straps at the die's west
+and east edges with straps of your grid on the same pitch and offsets. Each
+strap is a pin that reaches both edges, and the LEF gives it a 2 um long pin
+shape at each end besides the full strap. The LEF still obstructs TopMetal2
+over the whole outline, so connect to the pin shapes at the edges and do not
+route over the block.
 
 The static drop limit of 3% (36 mV) per rail is shared as 1.5% in the
 partitions and 1.5% at the top, because the drops of the two levels add.
@@ -209,21 +228,21 @@ partitions and 1.5% at the top, because the drops of the two levels add.
 ===================================================== ======== ================ ================ ========================
 Level                                                 Limit    VDD              VSS              Run
 ===================================================== ======== ================ ================ ========================
-partition, from its TopMetal1 pins                    1.5%     0.09% (1.08 mV)  0.14% (1.67 mV)  partition sign-off of the
-                                                                                                 release run
-top, from the TopMetal2 straps                        1.5%     0.19% (2.27 mV)  0.65% (7.75 mV)  top sign-off of the
-                                                                                                 release run
-both levels                                           3%       0.28%            0.79%
+partition, from its TopMetal1 pins                    1.5%     0.07% (0.87 mV)  0.13% (1.57 mV)  partition sign-off run of
+                                                                                                 c82e04b
+top, from the TopMetal2 straps                        1.5%     0.43% (5.16 mV)  0.17% (2.04 mV)  top sign-off run of
+                                                                                                 9e18da7
+both levels                                           3%       0.50%            0.30%
 ===================================================== ======== ================ ================ ========================
 
-The analysis takes 46.55 mW for the block (8.63 mW in each partition) from the
+The analysis takes 45.13 mW for the block (8.26 mW in each partition) from the
 bench's workload, without glitch power, and holds each strap at the ideal
 supply over its whole length. Your grid must therefore feed the straps
-without adding more than the 0.85% that VSS leaves of the 1.5% top share, or
+without adding more than the 1.07% that VDD leaves of the 1.5% top share, or
 the rest must come out of your budget. As an estimate, a strap of
-2,513 x 10 um has 3.6 ohm end to end at the 0.0145 ohm per square that
-sign-off uses, and fed from both ends with 0.68 mA spread evenly along it
-(46.55 mW at 1.2 V over 57 straps), its middle drops by about 0.3 mV (0.03%).
+2,587 x 10 um has 3.8 ohm end to end at the 0.0145 ohm per square that
+sign-off uses, and fed from both ends with 0.65 mA spread evenly along it
+(45.13 mW at 1.2 V over 58 straps), its middle drops by about 0.3 mV (0.03%).
 
 Scan
 ----
@@ -237,13 +256,15 @@ partition *k* div 4 and then through a share of the top's flip-flops to
 ============================================ ============================================= ======================================
 Figure                                       Value                                         Run
 ============================================ ============================================= ======================================
-chains                                       16                                            ``make scan-shift-top``, release run
-flip-flops per chain                         667 to 669 (501 or 502 in the partition, 166  same, and ``make check-floorplan-top``,
-                                             or 167 in the top)                            release run
-flip-flops in all                            10,685 (4 x 2,006 in the partitions, 2,661 in same
-                                             the top)
-lockup latches                               one ``sg13g2_dllrq_1`` in chains 2 and 10,    same
-                                             where ``clk`` flip-flops pass to ``ctl_clk``
+chains                                       16                                            ``make scan-shift-top`` on the layout
+                                                                                           of 9e18da7
+flip-flops per chain                         667 to 669 (501 or 502 in the partition, 166  same, with the split taken from the
+                                             or 167 in the top)                            flip-flop counts below
+flip-flops in all                            10,685 (4 x 2,006 in the partitions, 2,661 in same, and ``make
+                                             the top)                                      scan-shift-partition`` on the layout
+                                                                                           of c82e04b
+lockup latches                               one ``sg13g2_dllrq_1`` in chains 2 and 10,    ``make scan-shift-top`` and the
+                                             where ``clk`` flip-flops pass to ``ctl_clk``  finished netlist of 9e18da7
                                              flip-flops
 shift period                                 40 ns on both clock pins                      ``constraints/fsc_top_shift.sdc``
 shift cycles to fill the longest chain       669, that is 26.8 us                          derived from the chain lengths
@@ -259,30 +280,32 @@ Views
 
 ``make handoff`` collects both levels' views from the finished databases and
 the sign-off runs into ``build/handoff/`` and fails on a missing one. Run on
-the release run's databases, it wrote all 26 files and passed. Check a copy
-with ``sha256sum -c SHA256SUMS`` in that folder.
+the finished databases of c82e04b and 9e18da7, it wrote all 30 files and
+passed. Check a copy with ``sha256sum -c SHA256SUMS`` in that folder.
 
-==================================== ==================================================================
-File under ``build/handoff/``        Content
-==================================== ==================================================================
-``fsc_top/fsc_top.gds``              the top with its four partitions, their SRAMs and the standard
-                                     cells merged in
-``fsc_top/fsc_top.lef``              the abstract, with the TopMetal2 supply pins and obstructions on
-                                     Metal1 to TopMetal2 over the outline
-``fsc_top/fsc_top_<corner>.lib``     timing views for ``slow``, ``typ`` and ``fast``, each written in a
-                                     session with that corner alone
-``fsc_top/fsc_top.v``                the sign-off netlist, with the partitions as ``fsc_partition``
-                                     instances
-``fsc_top/fsc_top_<corner>.spef``    the sign-off parasitics for ``slow_1p08V_125C``,
-                                     ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-``fsc_top/fsc_top_<mode>.sdc``       the constraints of the ``func`` and ``shift`` modes
-``fsc_partition/``                   the same set for the partition
-``kit/``                             the kit set-up script ``kit_setup.sh``, the four withdrawn SRAM
-                                     shapes in ``withdrawn_shapes.txt``, the ``MANIFEST`` of platform
-                                     files that it linked, replaced, added or left out, and its input
-                                     stamp ``platform_inputs.sha256``
-``SHA256SUMS``                       checksums of the files above
-==================================== ==================================================================
+======================================= ==================================================================
+File under ``build/handoff/``           Content
+======================================= ==================================================================
+``fsc_top/fsc_top.gds``                 the top with its four partitions, their SRAMs and the standard
+                                        cells merged in
+``fsc_top/fsc_top.lef``                 the abstract, with the TopMetal2 supply pins and obstructions on
+                                        Metal1 to TopMetal2 over the outline
+``fsc_top/fsc_top_<corner>.lib``        timing views for ``slow``, ``typ`` and ``fast``, each written in a
+                                        session with that corner alone
+``fsc_top/fsc_top.v``                   the sign-off netlist, with the partitions as ``fsc_partition``
+                                        instances
+``fsc_top/fsc_top_<corner>.spef``       the sign-off parasitics for ``slow_1p08V_125C``,
+                                        ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``fsc_top/fsc_top_<mode>.sdc``          the constraints of the ``func`` and ``shift`` modes
+``fsc_top/fsc_top_<mode>_resolved.sdc`` the same constraints with the port budgets resolved on the finished
+                                        layout (``scripts/resolve_sdc.tcl``)
+``fsc_partition/``                      the same set for the partition
+``kit/``                                the kit set-up script ``kit_setup.sh``, the four withdrawn SRAM
+                                        shapes in ``withdrawn_shapes.txt``, the ``MANIFEST`` of platform
+                                        files that it linked, replaced, added or left out, and its input
+                                        stamp ``platform_inputs.sha256``
+``SHA256SUMS``                          checksums of the files above
+======================================= ==================================================================
 
 All three corners rest on the SRAMs' Liberty from the kit's SRAM release
 (``libs.ref/sg13g2_sram/lib``). The platform's copy of the 512x64 Liberty is
@@ -294,23 +317,20 @@ copy of the platform.
 Corner   Standard cells       SRAMs                ``fsc_partition_<corner>.lib``   ``fsc_top_<corner>.lib``
 ======== ==================== ==================== ================================ ================================
 slow     ``slow_1p08V_125C``  ``slow_1p08V_125C``  SRAM model of the corner,        estimate: the partitions' view
-                                                   extracted wires                  of the corner, the top's wires
-                                                                                    estimated from placement
+                                                   extracted wires                  of the corner, the top's
+                                                                                    extracted wires
 typ      ``typ_1p20V_25C``    ``typ_1p20V_25C``    same                             same
 fast     ``fast_1p32V_m40C``  ``fast_1p32V_m55C``  SRAM model 15 C colder than the  same
                                                    cells, extracted wires
 ======== ==================== ==================== ================================ ================================
 
-The top's timing views are estimates, because ``flow/fsc_top/abstract.tcl``
-times the top's own wires from placement, where the partition's script reads
-the extracted SPEF. Against a copy written from the same database with the
-extracted SPEF, the functional arcs differ by up to 0.70 ns in either
-direction (the AXI and ``gen_ready_i`` setup arcs are up to 0.63 ns smaller in
-the hand-off view at the slow corner), the readout input arcs by at most
-0.13 ns, the scan and test arcs by up to 1.8 ns, and the ``clk`` insertion
-delay by 0.30 ns (slow) and 0.37 ns (fast). Use these views to place and plan
-the chip, and sign it off flat, as ``make flat-timing`` does for the block
-(``scripts/flat_timing.tcl``).
+The top's timing views time the top's own wires on the extracted parasitics
+of its finished database (``flow/fsc_top/abstract.tcl``), as the partition's
+do. They model each partition by its own timing view, so they are estimates.
+The views of the release run of d6f1320 were written from placement
+estimates and differed from extracted ones by up to 0.70 ns. Use these views
+to place and plan the chip, and sign it off flat, as ``make flat-timing`` does
+for the block (``scripts/flat_timing.tcl``).
 
 #. Read the corner's standard-cell Liberty and both SRAMs' Liberty.
 #. Read ``fsc_partition.v`` and then ``fsc_top.v`` with your netlist, and link
@@ -319,21 +339,34 @@ the chip, and sign it off flat, as ``make flat-timing`` does for the block
    ``fsc_partition_<corner>.spef`` under each of ``u_part0`` to ``u_part3``
    with ``read_spef -path``.
 
-The release run's flat timing gave setup +0.265 ns and hold +0.224 ns at the
-slow corner, and setup +2.072 ns and hold +0.062 ns at the fast corner, in
-both modes. The sign-off's slow and fast parasitics take the nominal
-extraction's capacitance times 1.12 and 0.88, because the kit's extraction
-rules are nominal only.
+``make flat-timing`` on the sign-off outputs of c82e04b (partition) and
+9e18da7 (top) gave the following worst slacks.
+
+====== ================ ============ ===========
+Mode   Corner           Setup        Hold
+====== ================ ============ ===========
+func   slow_1p08V_125C  +0.040 ns    +0.239 ns
+func   fast_1p32V_m40C  +2.062 ns    +0.066 ns
+shift  slow_1p08V_125C  +14.010 ns   +0.239 ns
+shift  fast_1p32V_m40C  +17.108 ns   +0.066 ns
+====== ================ ============ ===========
+
+The sign-off's slow and fast parasitics take the nominal extraction's
+capacitance times 1.12 and 0.88, because the kit's extraction rules are
+nominal only.
 
 Note these points when you load the views:
 
-- The constraint files begin by sourcing the sign-off command's ``sdc.tcl``
-  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which the hand-off does
-  not contain, so they load only where that command is installed.
-- The release run's top GDS holds the shapes of 61 standard and via cells
-  twice, because the partition's copies of those cells were added to the
-  kit's. The stream-out replaces cells of the same name since commit 3907bcd,
-  so a later layout's GDS holds them once.
+- The files ``<level>_<mode>.sdc`` begin by sourcing the sign-off command's
+  ``sdc.tcl`` (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which the
+  hand-off does not contain, so they load only where that command is
+  installed. Load ``<level>_<mode>_resolved.sdc`` instead. It names as each
+  port budget's reference pin the register that ``at_mean_arrival`` picks on
+  the finished layout, and needs no ``sdc.tcl``.
+- The top GDS of the release run of d6f1320 held the shapes of 61 standard
+  and via cells twice. The stream-out merges cells of the same name
+  (``scripts/stream_gds.py``), and the top GDS of 9e18da7 defines each of its
+  347 cells once.
 - The LEF carries no antenna figures, so check antenna on your chip's GDS with
   the block in it.
 - Neither level's sign-off checked metal density, so check fill and density
@@ -345,18 +378,10 @@ Note these points when you load the views:
 Open items
 ----------
 
-The list of open items is kept in the README's Status section, which holds
-these five.
-
-- A routing stage run with a setting given on make's command line is not
-  redone when the setting is dropped.
-- A stricter copy of the kit's antenna deck flags two gates of the top over a
-  ratio of 220 (limit 200) that sign-off passes, a hold buffer on a
-  partition-driven net (739) and one latest-result register (225).
-- One partition mutant survives, a slot's waiting flag that is never reset,
-  which cannot be seen in functional mode.
-- The generator port registers form an array about 350 um deep rather than a
-  50 um band, and the AXI output registers sit about 1.2 mm from their pins
-  with repeaters between. Their port budgets are met.
-- A gate-level simulation from random register values needs the reset
-  sequence given under Gate-level simulation.
+The open items are listed in the README's Status section. The one that
+bears on these views is the partition's SRAM output
+``u_frame.u_frame_low.u_sram/B_DOUT[11]``, which drives 64.87 fF against its
+64 fF limit at the slow corner in the partition sign-off run of c82e04b. It
+stands pending, so neither level is signed off, and the top's levels check is
+pending on it. Its fix reroutes the partition and changes both levels' views,
+so the figures in these notes will change with it.

@@ -115,9 +115,10 @@ Open:
 - `make signoff` has not been run from a clean checkout on these layouts,
   and there is no release 1.0: the last release run is of commit d6f1320
   (runs/release.rst), and `signoff run --release` needs nothing open.
-- The integration notes (doc/integration.rst) give the layout figures of the
-  release run of d6f1320 (outline 2,533.4 x 2,865.2 um, pins, insertion
-  delays, IR drop); they are to be brought to the new layouts.
+- The integration notes (doc/integration.rst) give the new layouts'
+  figures, except the hold slack between the clock domains, the reset
+  bounds and the port-budget slacks by group, which are from the release run
+  of d6f1320 and have not been measured again.
 - The clock tree is most of the partition's growth from placement (22,952
   um2 of 35,707). A tree on `sg13g2_buf_8` took 9,000 um2 less but broke
   the port skew and clock slew limits after routing.
