@@ -34,6 +34,9 @@ export ECO_SETUP_MARGIN ?= 0.02
 export ECO_HOLD_MARGIN ?= 0.02
 ECO_FIRST_HOLD_MARGIN ?= 0.08
 ECO_SECOND_HOLD_MARGIN ?= 0.06
+# A kit SRAM output loaded over this (pF, seven eighths of its 64 fF limit)
+# gets a buffer at its pin.
+export ECO_SRAM_OUTPUT_LOAD ?= 0.056
 # The top's second round first drives the far sinks of its long clock nets
 # from a buffer of their own, for the clock slew limit.
 ECO2_SCRIPT ?= $(if $(filter fsc_top,$(BLOCK)),$(FLOW_DIR)/fsc_top/clock_slew.tcl)

@@ -26,6 +26,10 @@ proc eco_upsize_electrical {} {
     incr pins
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set driver_name [get_full_name [get_cells -of_objects $driver]]
+      # Leave SRAM outputs to eco_buffer_sram_outputs
+      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+      }
       dict set drivers $driver_name 1
       if {[get_full_name $driver] ni [dict get [dict merge [dict create $driver_name {}] $driver_pins] $driver_name]} {
         dict lappend driver_pins $driver_name [get_full_name $driver]
@@ -87,6 +91,53 @@ proc eco_upsize_electrical {} {
     }
   }
   puts "eco: $pins pins over their slew or capacitance limits, upsized $upsized and buffered $buffered of their [dict size $drivers] drivers"
+}
+
+# Return each kit SRAM output pin with its net's slow-corner capacitance
+proc eco_sram_output_loads {} {
+  set loads {}
+  set cells [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  foreach name [lmap pin [get_pins -quiet -of_objects $cells -filter "direction == output"] {get_full_name $pin}] {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    utl::redirectStringBegin
+    report_net -corner slow -digits 5 [get_full_name $net]
+    set report [utl::redirectStringEnd]
+    if {![regexp {Total capacitance: ([\d.]+)} $report -> load]} {
+      error "eco: no total capacitance in the net report of $name"
+    }
+    lappend loads $name $load
+  }
+  return $loads
+}
+
+# Buffer each kit SRAM output whose load is within a margin of its limit
+# The SRAMs' outputs allow 64 fF at the slow corner. Each ECO round judges
+# the loads before it routes again, and the new route moved one frame bank
+# output from under the limit to 64.5 fF here and 64.9 fF at sign-off. Every
+# output over ECO_SRAM_OUTPUT_LOAD gets a small buffer at its pin, which
+# takes the wire's load off the SRAM.
+proc eco_buffer_sram_outputs {} {
+  set limit [flow_env ECO_SRAM_OUTPUT_LOAD]
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach {name load} [eco_sram_output_loads] {
+    if {$load <= $limit} {
+      continue
+    }
+    set pin [get_pins $name]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set tag [llength [$block getInsts]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $pin]] \
+      -buffer_name eco_sram_buffer_$tag -net_name eco_sram_net_$tag \
+      -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+    puts [format "eco: buffered %s at %.2f fF" $name [expr {$load * 1000}]]
+    incr buffered
+  }
+  puts [format "eco: %d SRAM outputs over %.1f fF buffered" $buffered [expr {$limit * 1000}]]
 }
 
 # Return the nets that have a pin outside all of their guides
@@ -214,6 +265,10 @@ puts "eco: repairing the remaining misses"
 # 5, and it chained sg13g2_buf_1 cells into the branch loop for them
 # (-0.182 ns).
 # The drivers of slew and capacitance misses are upsized instead.
+# The SRAM outputs are buffered first. A buffered net keeps its extracted
+# load until it is routed again, so the upsizing pass, which reads it, would
+# buffer it a second time.
+eco_buffer_sram_outputs
 eco_upsize_electrical
 # Buffer removal crashes on the extracted database (UnbufferMove).
 repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
@@ -445,5 +500,10 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+set worst 0.0
+foreach {name load} [eco_sram_output_loads] {
+  set worst [expr {max($worst, $load)}]
+}
+puts [format "eco: worst SRAM output load %.2f fF after the round" [expr {$worst * 1000}]]
 flow_check_constraints
 flow_report_timing $stage
