@@ -227,3 +227,40 @@ antenna-probe:
 	  | tee $(ANTENNA_PROBE_DIR)/partition.txt
 	scripts/antenna_probe.sh build/fsc_top/finish/fsc_top.gds fsc_top $(ANTENNA_PROBE_DIR)/top \
 	  | tee $(ANTENNA_PROBE_DIR)/top.txt
+
+# Integration figures settings
+# One STA session for each mode and corner, so that no two corners mix
+INTEGRATION_FIGURES_DIR ?= build/integration
+INTEGRATION_FIGURES_TOP_OUT ?= build/signoff_top/full
+INTEGRATION_FIGURES_VIEWS ?= build/fsc_top/partition
+INTEGRATION_FIGURES_SDC_func ?= constraints/fsc_top_func.sdc
+INTEGRATION_FIGURES_SDC_shift ?= constraints/fsc_top_shift.sdc
+INTEGRATION_FIGURES_CELLS_slow := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+INTEGRATION_FIGURES_CELLS_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+INTEGRATION_FIGURES_SPEF_slow := slow_1p08V_125C
+INTEGRATION_FIGURES_SPEF_fast := fast_1p32V_m40C
+
+integration_figures_log = $(INTEGRATION_FIGURES_DIR)/$(1).$(2).log
+integration_figures_session = FIGURES_MODE=$(1) FIGURES_CORNER=$(2) FIGURES_SDC=$(INTEGRATION_FIGURES_SDC_$(1)) \
+  FIGURES_LIBS="$(INTEGRATION_FIGURES_CELLS_$(2)) $(INTEGRATION_FIGURES_VIEWS)/fsc_partition_$(2).lib" \
+  FIGURES_NETLIST=$(INTEGRATION_FIGURES_TOP_OUT)/layout/final.v \
+  FIGURES_SPEF=$(INTEGRATION_FIGURES_TOP_OUT)/parasitics/$(INTEGRATION_FIGURES_SPEF_$(2)).spef \
+  FIGURES_TABLE=$(INTEGRATION_FIGURES_DIR)/$(1).$(2).txt \
+  timeout 1800 sta -no_init -no_splash -exit scripts/integration_figures.tcl 2>&1 \
+  | tee $(call integration_figures_log,$(1),$(2)) | grep --line-buffered -E '^(integration_figures:|Error|Warning)'; \
+  if grep -q -E '^(Error|Warning)' $(call integration_figures_log,$(1),$(2)); then \
+    echo "integration-figures: FAIL warnings in $(call integration_figures_log,$(1),$(2))"; exit 1; fi;
+
+# Time the cross-domain paths, reset bounds and port groups of the top's
+# sign-off layout in both modes and corners
+.PHONY: integration-figures
+integration-figures:
+	@mkdir -p $(INTEGRATION_FIGURES_DIR)
+	@rm -f $(INTEGRATION_FIGURES_DIR)/figures.txt
+	@$(foreach mode,func shift,$(foreach corner,slow fast,$(call integration_figures_session,$(mode),$(corner))))
+	@{ echo "# make integration-figures at commit $$(git describe --always --dirty), sign-off $(INTEGRATION_FIGURES_TOP_OUT), views $(INTEGRATION_FIGURES_VIEWS)"; \
+	  printf '%-20s %-5s %-6s %-9s %8s  %s  %s\n' figure mode corner kind slack_ns start end; \
+	  cat $(foreach mode,func shift,$(foreach corner,slow fast,$(INTEGRATION_FIGURES_DIR)/$(mode).$(corner).txt)); \
+	} > $(INTEGRATION_FIGURES_DIR)/figures.txt.tmp
+	@mv $(INTEGRATION_FIGURES_DIR)/figures.txt.tmp $(INTEGRATION_FIGURES_DIR)/figures.txt
+	@echo "integration-figures: table in $(INTEGRATION_FIGURES_DIR)/figures.txt"
