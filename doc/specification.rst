@@ -197,13 +197,15 @@ plan estimated the cells at 330,000 um2 (16,000 cells of about 20 um2 after
 scan, tree and repair), which gave 1.58 mm2 and an outline of about 1,300 x
 1,220 um at 52% utilization. The first synthesis gave 9,215 cells, so the
 outline is derived from the synthesized cell area instead. The floorplan
-script takes the cell area grown by 14% for placement, tree and repair, and
-the macro area, at 52% utilization with a core height of 0.94 times its
-width. With the RTL of the routed partition that gives a core of
-1,216.3 x 1,145.3 um and a die of 1,236.5 x 1,168.0 um (1.06:1). Utilization
-counts standard cells without fill, plus macros, over the core, and is held
-to 52 +/- 1.5% after placement, where it is 50.9%. Repair sized to the
-extracted wire load brings it to 53.9% after routing.
+script takes the synthesized cell area (201,905 um2) grown by 30% for scan,
+clock tree and repair, and the macro area, at 52% utilization with a core
+height of 0.94 times its width. That gives a core of 1,243.2 x 1,171.8 um and
+a die of 1,263.4 x 1,194.5 um (1.06:1, 1,509,060 um2), inside the outline's
+limit of 1,520,000 um2. Utilization counts standard cells without fill, plus
+macros, over the core, and is held to 52 +/- 1.5% on the finished database.
+Placement brings it to 48.7%, and the clock tree, hold buffers, repair and
+diodes to about 51.2% at sign-off; ``make check-floorplan`` checks both the
+placed figure, projected to sign-off by a growth of 21%, and the finished one.
 
 In its own frame, a partition has every port on the south edge, with results
 and loads at the west end and the descriptor at the east end. The program
@@ -239,11 +241,15 @@ the channel between the west and east columns: the 512-bit result bus, two
 descriptors of 104 wires from the west column, and 96 load and control wires,
 816 in all. Metal3 and Metal5 run horizontally at a pitch of 0.42 um, and at
 the global-route adjustments of 0.5 and 0.15 they give 3.21 tracks per um.
-With the crossing wires allowed 80% of those tracks, the strip is 317.5 um
-tall. The floorplan script counts the crossing wires from the partition's
-pins: 974 with the tone-slot start report, which gives a 506.5 um strip and a
-die of 2,533.4 x 2,865.2 um (1.13:1). Channels are 39.84 um (40 um rounded
-down to the site grid).
+With the crossing wires allowed 80% of those tracks, the strip would be
+317.5 um tall, but the strip's own write and crossbar wiring at its two ends
+then overflowed the global route, so the crossing wires are allowed 60%. The
+floorplan script counts them from the partition's pins: 974 with the
+tone-slot start report (512 result, 232 descriptor, 230 load and control
+wires), which gives a 506.5 um strip. With
+partitions of 1,263.4 x 1,194.5 um the die is 2,586.7 x 2,918.2 um (1.13:1,
+7,548,600 um2), inside the outline's limit of 7,620,000 um2. Channels are
+39.84 um (40 um rounded down to the site grid).
 
 The readout capture flip-flops sit within 50 um of their pins at the west end,
 with the latest-result register next to them, then the AXI slave, loader and
