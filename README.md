@@ -25,24 +25,25 @@ Figures come from the runs named in the last column, on the commit given.
 Figures that rest on the partition's abstract views or on estimated
 parasitics are estimates. Both levels' sign-off figures are recorded in
 `runs/signoff.csv`, which `signoff run ... --record` writes. The partition's
-layout was made at commit c82e04b and the top's at commit 9e18da7; the
-layouts of 1b3281d and 6e3ed60 that passed sign-off before are replaced.
+layout was made at commit 0c7d83a and the top's at commit 9e18da7, on the
+partition's views of c82e04b, whose layout differs from 0c7d83a's only by
+eight SRAM output buffers (runs/partition_sram_outputs.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | partition sign-off run, bench run `test=workload`, c82e04b; the same on both final netlists (`make latency`, runs/rebanking.rst) |
+| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | partition sign-off run, bench run `test=workload`, 0c7d83a; the same on both final netlists (`make latency`, runs/rebanking.rst) |
 | Feedforward latency | at most 10 cycles | 10 cycles taken, 9 untaken | same runs, `test=feedforward` |
-| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, and 24 of 24 gate-level runs at each level | partition sign-off run, c82e04b; top sign-off run, 9e18da7 |
+| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, and 24 of 24 gate-level runs at each level | partition sign-off run, 0c7d83a; top sign-off run, 9e18da7 |
 | Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | same runs |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | same runs |
-| Partition setup, routed | WNS 0 or better | +0.053 ns (`instruction[41]` to the upper program bank's address) | partition sign-off run, c82e04b |
-| Partition hold, routed | 0 or better | +0.066 ns (fast corner, `load_data[16]` to the lower program bank's data pin) | same run |
+| Partition setup, routed | WNS 0 or better | +0.032 ns (`instruction[41]` to the instruction register's clock gate) | partition sign-off run, 0c7d83a |
+| Partition hold, routed | 0 or better | +0.051 ns (fast corner, `load_data[16]` to the lower program bank's data pin) | same run |
 | Partition routing, DRC and LVS | clean | clean | same run |
-| Partition port skew | at most 0.5 ns | 0.216 ns (slow corner, 1,597 port registers) | same run |
-| Partition slew and capacitance | within the cells' limits | one SRAM output at 64.87 fF against 64 fF (pending, see Status); no other pin over | same run |
-| Partition clock slew | at most 150 ps at typical | 57.3 ps | same run |
+| Partition port skew | at most 0.5 ns | 0.223 ns (slow corner, 1,597 port registers) | same run |
+| Partition slew and capacitance | within the cells' limits | no pin over; worst SRAM output 54.0 fF against 64 fF (slow corner) | same run |
+| Partition clock slew | at most 150 ps at typical | 58.9 ps | same run |
 | Partition power and static IR drop | IR drop 1.5% | 8.26 mW, 0.13% on VSS, 0.07% on VDD | same run |
-| Partition utilization | 52 +/- 1.5% at the final database | 51.2% signed off; 48.7% placed, 51.8% projected to sign-off | `make check-floorplan`, c82e04b |
+| Partition utilization | 52 +/- 1.5% at the final database | 51.2% signed off; 48.7% placed, 51.8% projected to sign-off | `make check-floorplan`, 0c7d83a |
 | Partition outline | die area at most 1,520,000 um2, at most 1.4:1 | 1,263.4 x 1,194.5 um, 1,509,060 um2, 1.06:1 | same run; partition sign-off run |
 | Top setup, slow corner | WNS 0 or better | +0.163 ns (`shot_cycles[0]` to `u_part2/run_stop_i`) | top sign-off run, 9e18da7 |
 | Top hold | 0 or better | +0.073 ns at the fast corner (a crossbar buffer's line register to `gen_desc_o[703]`'s scan input) | same run |
@@ -56,25 +57,27 @@ layouts of 1b3281d and 6e3ed60 that passed sign-off before are replaced.
 | Flat timing on sign-off outputs | no negative slack | setup +0.040 ns and hold +0.239 ns at the slow corner, setup +2.062 ns and hold +0.066 ns at the fast corner, in both modes | `make flat-timing`, 9e18da7 top and c82e04b partition |
 | clk and ctl_clk mean insertion delay | equal | 0.013 ns apart (slow), 0.090 ns (fast) | top clock stage log, 9e18da7 |
 | Channels between partitions | at most 40 um | 39.84 um | `make check-floorplan-top`, 9e18da7 |
-| Cells, signed-off layouts | about 76,000 placed cells | partition 14,395 without fill (66,746 with 52,351 fill cells), top 26,626 without fill (102,803 with 76,177); four partitions and the top 84,206 without fill; no tap cells | finished databases of c82e04b and 9e18da7 |
+| Cells, signed-off layouts | about 76,000 placed cells | partition 14,403 without fill (66,744 with 52,341 fill cells), top 26,626 without fill (102,803 with 76,177); four partitions and the top 84,238 without fill; no tap cells | finished databases of 0c7d83a and 9e18da7 |
 | Cells, placed | -- | partition 12,323, top 21,007; four partitions and the top 70,299 | placed databases, same commits |
 | Cells, planned from the first synthesis | -- | partition corrected from 16,000 to 9,215 synthesized cells (runs/first_synthesis.rst); today 9,313 for the partition and 18,494 for the top, buffers included | `make synth-partition`, 32b505d; synthesis logs, c82e04b and 9e18da7 |
 | Withdrawn SRAM shapes | none in any view or netlist | none in 112 files | `make check-withdrawn` in CI, 405a682 |
 | Scan chains | every chain shifts, and unloads its reset values | 4 of 4 in the partition (2,006 flops), 16 of 16 through the partitions in the top (10,685 flops), each register cleared by reset except those listed in `scripts/scan_shift/registers_without_reset.txt` | `make scan-shift-partition` and `make scan-shift-top`, 9e18da7 |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state` in CI, 405a682 |
 | Stricter antenna probe | ratio at most 220 where the probe flags | worst 202.8 at both levels (739.4 at the top before) | `make antenna-probe`, 9e18da7 (runs/top_fifth_pass.rst) |
-| Sign-off, partition | SIGNOFF PASS | 28 checks pass; electrical fails on the one SRAM output in `signoff/pending`, so the verdict is SIGNOFF FAIL on the full run and open with the row | `signoff run signoff/fsc_partition.toml --record`, c82e04b |
-| Sign-off, top | SIGNOFF PASS | 29 checks pass; levels fails only because the partition's report fails, which `signoff/pending` lists | `signoff run signoff/fsc_top.toml --record`, 9e18da7 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | `signoff run signoff/fsc_partition.toml --record`, 0c7d83a |
+| Sign-off, top | SIGNOFF PASS | 29 checks pass; levels failed only because the partition's report of c82e04b failed | `signoff run signoff/fsc_top.toml --record`, 9e18da7 |
 
 ## Status
 
 The partition was made again on a core sized for its measured growth, and
-its utilization at sign-off is 51.2% (runs/partition_utilization.rst). It
-passes 28 of sign-off's checks. One SRAM output is 1.4% over its
-capacitance limit and stands in `signoff/pending`, so the partition is not
-signed off. The top was made again on the partition's new views
-(runs/top_fifth_pass.rst). It passes every check of its own (29), and fails only the levels check, because the partition's report fails; that row is pending too. The RTL is frozen at commit 740bfe8:
-it has not changed since.
+its utilization at sign-off is 51.2% (runs/partition_utilization.rst). Each
+ECO round now buffers every SRAM output loaded over 56 fF, and the partition
+of 0c7d83a passes sign-off (runs/partition_sram_outputs.rst). The top was made
+again on the partition's views of c82e04b (runs/top_fifth_pass.rst). It
+passes every check of its own (29), and failed only the levels check,
+because that partition's report failed. The top has not yet been signed off
+on the views of 0c7d83a. The RTL is frozen at commit 740bfe8: it has not
+changed since.
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -107,11 +110,7 @@ misses while every unchanged net keeps its global-route guides
 
 Open:
 
-- The partition's SRAM output `u_frame.u_frame_low.u_sram/B_DOUT[11]` drives
-  64.87 fF against 64 fF at the slow corner. The flow's extraction read it
-  under the limit. The fix is for the ECO to buffer every SRAM output over
-  60 fF; that reroutes the partition and changes its views, so the top must
-  be run again. Not done.
+- The top on the partition's views of 0c7d83a has not been signed off.
 - `make signoff` has not been run from a clean checkout on these layouts,
   and there is no release 1.0: the last release run is of commit d6f1320
   (runs/release.rst), and `signoff run --release` needs nothing open.
