@@ -260,6 +260,12 @@ if {$script ne ""} {
   source $script
 }
 puts "eco: repairing the remaining misses"
+# Tighten the slew limit where the level asks for a margin
+if {[info exists ::eco_max_transition]} {
+  set_max_transition $::eco_max_transition [current_design]
+  puts "eco: slew repaired to $::eco_max_transition ns"
+}
+
 # repair_design is left out: on the partition's routed database it counted
 # up to 17 loads on the bank address drivers, where sign-off counts at most
 # 5, and it chained sg13g2_buf_1 cells into the branch loop for them
