@@ -152,7 +152,9 @@ platform in `$FLOW_HOME`.
 | `make kit` | the run-time copy of the platform without the withdrawn shapes |
 | `make place-partition` | synthesis, floorplan, power grid, scan and placement of the partition |
 | `make place-top` | the same for the top, on the partition's abstract views |
-| `make signoff` | every level to GDS from a clean checkout, the sign-off command at the partition and then the top, and the project's own checks, with a verdict table in `build/release/` |
+| `make signoff` | every level to GDS from a clean checkout, the sign-off command at the partition and then the top, the project's own checks, the integration figures, the latency runs on the final netlists and the hand-off views, with a verdict table in `build/release/` |
+| `make integration-figures` | the top's cross-domain, reset-bound and port-group slacks on its sign-off layout, in `build/integration/figures.txt` |
+| `make latency` | the rebanking latencies and throughput on the RTL and on both final netlists (`runs/rebanking.rst`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in `build/handoff/` |
 
 The specification is in `doc/specification.rst`, the ports and registers in
