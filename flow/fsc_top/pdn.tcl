@@ -40,7 +40,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the partitions' TopMetal1 supply pins from the TopMetal2 straps
-define_pdn_grid -name partition -macro -cells fsc_partition -halo [flow_env PARTITION_HALO]
+# The core grid's straps stop at this halo plus the layer's spacing. At the
+# 10 um placement halo that left no room for a via on the strip's outermost
+# VDD rails, 1.3 um outside the halo, which then drew their current along
+# Metal1 from the channel's pair alone (13.9 mV at the generator port
+# registers). At 8 um the straps reach those rails.
+define_pdn_grid -name partition -macro -cells fsc_partition -halo 8
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
