@@ -141,12 +141,15 @@ proc eco_buffer_sram_outputs {} {
 }
 
 # Return the nets that have a pin outside all of their guides
+# Each pin is judged by its own shapes. A cell that straddles a guide's edge
+# can have its pin in the next gcell, and repair in the next round then
+# stopped on that net (RSZ-0074, route to 1 of 3 pins).
 proc eco_stale_nets {nets} {
   set stale {}
   foreach net $nets {
     set boxes [lmap guide [$net getGuides] {$guide getBox}]
     foreach iterm [$net getITerms] {
-      set pin [[$iterm getInst] getBBox]
+      set pin [$iterm getBBox]
       set inside 0
       foreach box $boxes {
         if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
@@ -170,7 +173,7 @@ proc eco_join_guides {net} {
   set tech [[ord::get_db] getTech]
   set guides [$net getGuides]
   foreach iterm [$net getITerms] {
-    set pin [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
     set nearest ""
     set best -1
     foreach guide $guides {
