@@ -37,9 +37,11 @@ ECO_SECOND_HOLD_MARGIN ?= 0.06
 # A kit SRAM output loaded over this (pF, seven eighths of its 64 fF limit)
 # gets a buffer at its pin.
 export ECO_SRAM_OUTPUT_LOAD ?= 0.056
-# The top's second round first drives the far sinks of its long clock nets
-# from a buffer of their own, for the clock slew limit.
-ECO2_SCRIPT ?= $(if $(filter fsc_top,$(BLOCK)),$(FLOW_DIR)/fsc_top/clock_slew.tcl)
+# Each of the top's rounds first drives the far sinks of its long clock nets
+# from a buffer of their own, for the clock slew limit. Both rounds set the
+# script themselves, because make passes the second round's setting on to the
+# first, which it needs, and the first round's stamp then left it out.
+ECO_ROUND_SCRIPT ?= $(if $(filter fsc_top,$(BLOCK)),$(FLOW_DIR)/fsc_top/clock_slew.tcl)
 
 # Fill and GDS settings
 # The kit's decap cells break Metal1 spacing next to routed wires, so the rows
@@ -76,13 +78,13 @@ $(ROUTE_DB): $(GROUTE_DB) $(BLOCK_BUILD_DIR)/route/inputs.sha256
 	$(call openroad_stage,route)
 
 # Two ECO rounds on the routed database repair what extraction still shows,
-# each after the edits of its script when one is given (ECO_SCRIPT for the
-# first round, ECO2_SCRIPT for the second).
+# each after the edits of ECO_ROUND_SCRIPT when one is given.
 $(ECO_DB): export NUM_CORES := $(ROUTE_THREADS)
 $(ECO_DB): export ECO_FROM := route
 $(ECO_DB): export ECO_STAGE := eco
 $(ECO_DB): export ECO_HOLD_MARGIN := $(ECO_FIRST_HOLD_MARGIN)
-$(eval $(call stage_inputs,eco,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/eco.tcl $(ROUTE_SCRIPTS) $(ECO_SCRIPT)))
+$(ECO_DB): export ECO_SCRIPT := $(ECO_ROUND_SCRIPT)
+$(eval $(call stage_inputs,eco,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/eco.tcl $(ROUTE_SCRIPTS) $(ECO_ROUND_SCRIPT)))
 $(ECO_DB): $(ROUTE_DB) $(BLOCK_BUILD_DIR)/eco/inputs.sha256
 	$(call openroad_stage,eco)
 
@@ -90,8 +92,8 @@ $(ECO2_DB): export NUM_CORES := $(ROUTE_THREADS)
 $(ECO2_DB): export ECO_FROM := eco
 $(ECO2_DB): export ECO_STAGE := eco2
 $(ECO2_DB): export ECO_HOLD_MARGIN := $(ECO_SECOND_HOLD_MARGIN)
-$(ECO2_DB): export ECO_SCRIPT := $(ECO2_SCRIPT)
-$(eval $(call stage_inputs,eco2,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/eco.tcl $(ROUTE_SCRIPTS) $(ECO2_SCRIPT)))
+$(ECO2_DB): export ECO_SCRIPT := $(ECO_ROUND_SCRIPT)
+$(eval $(call stage_inputs,eco2,$(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/eco.tcl $(ROUTE_SCRIPTS) $(ECO_ROUND_SCRIPT)))
 $(ECO2_DB): $(ECO_DB) $(BLOCK_BUILD_DIR)/eco2/inputs.sha256
 	$(call openroad_stage,eco2,eco)
 
