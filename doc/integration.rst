@@ -378,10 +378,14 @@ Note these points when you load the views:
 Open items
 ----------
 
-The open items are listed in the README's Status section. The one that
-bears on these views is the partition's SRAM output
-``u_frame.u_frame_low.u_sram/B_DOUT[11]``, which drives 64.87 fF against its
-64 fF limit at the slow corner in the partition sign-off run of c82e04b. It
-stands pending, so neither level is signed off, and the top's levels check is
-pending on it. Its fix reroutes the partition and changes both levels' views,
-so the figures in these notes will change with it.
+The open items are listed in the README's Status section. Two bear on these
+notes. The partition's SRAM output that drove 64.87 fF is now buffered, and
+the partition of 0c7d83a passes sign-off with its worst SRAM load at
+54.0 fF, but the top has not yet been signed off on that partition's views,
+so the figures here are still those of the layouts named above. Flat timing
+on the sign-off outputs of 664b303 (top) and 0c7d83a (partition) missed hold
+at the slow corner by 0.026 ns on the readout inputs, because the input
+budgets, counted from the mean arrival of every ``clk`` register of the block,
+partitions included, fall earlier than the top's own registers suggest.
+On that layout the readout inputs need 0.026 ns more hold at the pins than
+their budget in Port budgets gives.

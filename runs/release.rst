@@ -1,5 +1,21 @@
-Release run from a clean checkout
-=================================
+Release runs from a clean checkout
+==================================
+
+Commit 38dad66
+--------------
+
+``make signoff`` in a clean clone of commit 38dad66 rebuilt the partition
+and passed its sign-off (also with ``--release``), its floorplan and scan
+shift checks and the four-state check, but stopped in the top's second ECO
+round on RSZ-0074, so the top's sign-off and every step that needs the top
+did not run. The verdict table, the cause and the fixes are in
+``top_sixth_pass.rst``. There is no release 1.0 yet.
+
+This run was the first to include the integration figures, the latency runs
+on the final netlists and the hand-off views in ``make signoff``.
+
+Commit d6f1320
+--------------
 
 ``make signoff`` was run in a fresh clone of commit d6f1320, with its
 ``build`` linked to an empty folder, on 8 threads. It rebuilt the kit's

@@ -23,17 +23,20 @@ the TopMetal2 supply straps across the whole die. The partition alone is in
 
 Figures come from the runs named in the last column, on the commit given.
 Figures that rest on the partition's abstract views or on estimated
-parasitics are estimates. Both levels' sign-off figures are recorded in
-`runs/signoff.csv`, which `signoff run ... --record` writes. The partition's
-layout was made at commit 0c7d83a and the top's at commit 9e18da7, on the
-partition's views of c82e04b, whose layout differs from 0c7d83a's only by
-eight SRAM output buffers (runs/partition_sram_outputs.rst).
+parasitics are estimates. `runs/signoff.csv`, which `signoff run ... --record`
+writes, holds the partition's sign-off figures of 0c7d83a and the top's of
+9e18da7, the last top layout that passed every check of its own. The partition's
+layout was made at commit 0c7d83a, and the same layout was rebuilt and
+signed off with `--release` in a clean checkout of 38dad66. The top's
+figures are from its layout of commit 664b303 on that partition's views,
+whose sign-off failed on two slew pins (runs/top_sixth_pass.rst). The top
+layout that the later fixes give has not been made to the end.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | partition sign-off run, bench run `test=workload`, 0c7d83a; the same on both final netlists (`make latency`, runs/rebanking.rst) |
 | Feedforward latency | at most 10 cycles | 10 cycles taken, 9 untaken | same runs, `test=feedforward` |
-| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, and 24 of 24 gate-level runs at each level | partition sign-off run, 0c7d83a; top sign-off run, 9e18da7 |
+| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, and 24 of 24 gate-level runs at each level | partition sign-off run, 0c7d83a; top sign-off run, 664b303 |
 | Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | same runs |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | same runs |
 | Partition setup, routed | WNS 0 or better | +0.032 ns (`instruction[41]` to the instruction register's clock gate) | partition sign-off run, 0c7d83a |
@@ -45,39 +48,44 @@ eight SRAM output buffers (runs/partition_sram_outputs.rst).
 | Partition power and static IR drop | IR drop 1.5% | 8.26 mW, 0.13% on VSS, 0.07% on VDD | same run |
 | Partition utilization | 52 +/- 1.5% at the final database | 51.2% signed off; 48.7% placed, 51.8% projected to sign-off | `make check-floorplan`, 0c7d83a |
 | Partition outline | die area at most 1,520,000 um2, at most 1.4:1 | 1,263.4 x 1,194.5 um, 1,509,060 um2, 1.06:1 | same run; partition sign-off run |
-| Top setup, slow corner | WNS 0 or better | +0.163 ns (`shot_cycles[0]` to `u_part2/run_stop_i`) | top sign-off run, 9e18da7 |
-| Top hold | 0 or better | +0.073 ns at the fast corner (a crossbar buffer's line register to `gen_desc_o[703]`'s scan input) | same run |
-| Top recovery | 0 or better | +1.605 ns (func, slow corner); +30.0 ns against one shift period | same run |
+| Top setup, slow corner | WNS 0 or better | +0.235 ns (`u_readout.capture_qubit[18]` to `result_value[203]`) | top sign-off run, 664b303 |
+| Top hold | 0 or better | +0.064 ns at the fast corner (a crossbar buffer's data register to the next one's scan input) | same run |
+| Top recovery | 0 or better | +1.994 ns (func, slow corner); +29.75 ns against one shift period | same run |
 | Top routing, antenna, DRC and LVS | clean | clean | same run |
-| Top port skew | at most 0.5 ns | 0.380 ns (clk, slow corner, 941 port registers), 0.071 ns (ctl_clk) | same run |
-| Top clock slew | at most 150 ps at typical | 97.6 ps | same run |
-| Top slew and capacitance | within the cells' limits | no pin over (worst slew 2.266 ns against 2.507 ns, capacitance 264.5 fF against 300 fF) | same run |
-| Top power and static IR drop | IR drop 1.5% | 45.13 mW, 0.43% on VDD, 0.17% on VSS (the partition's own drop of 0.13% comes on top) | same run |
-| Top outline | die area at most 7,620,000 um2, at most 1.4:1 | 2,586.7 x 2,918.2 um, 7,548,600 um2, 1.13:1 | `make check-floorplan-top`, 9e18da7; top sign-off run |
-| Flat timing on sign-off outputs | no negative slack | setup +0.040 ns and hold +0.239 ns at the slow corner, setup +2.062 ns and hold +0.066 ns at the fast corner, in both modes | `make flat-timing`, 9e18da7 top and c82e04b partition |
-| clk and ctl_clk mean insertion delay | equal | 0.013 ns apart (slow), 0.090 ns (fast) | top clock stage log, 9e18da7 |
+| Top port skew | at most 0.5 ns | 0.387 ns (clk, slow corner, 942 port registers), 0.039 ns (ctl_clk) | same run |
+| Top clock slew | at most 150 ps at typical | 84.5 ps | same run |
+| Top slew and capacitance | within the cells' limits | **missed**: two pins of one net at 2.511 ns against 2.507 ns at the slow corner; capacitance 288.3 fF against 300 fF | same run |
+| Top power and static IR drop | IR drop 1.5% | 45.11 mW, 1.16% on VDD, 0.17% on VSS (the partition's own drop of 0.13% comes on top); the VDD figure was from two rails without straps, since fixed | same run |
+| Top outline | die area at most 7,620,000 um2, at most 1.4:1 | 2,586.7 x 2,918.2 um, 7,548,600 um2, 1.13:1 | `make check-floorplan-top`, 9e18da7 (the floorplan has not changed since); top sign-off run, 664b303 |
+| Flat timing on sign-off outputs | no negative slack | **missed**: hold -0.026 ns at the slow corner (readout inputs, see Status), setup +0.032 ns; fast corner setup +2.131 ns and hold +0.038 ns; the same in both modes | `make flat-timing`, 664b303 top and 0c7d83a partition |
+| clk and ctl_clk mean insertion delay | equal | 0.019 ns apart (slow), 0.109 ns (fast) | top clock stage log, 38dad66 |
 | Channels between partitions | at most 40 um | 39.84 um | `make check-floorplan-top`, 9e18da7 |
-| Cells, signed-off layouts | about 76,000 placed cells | partition 14,403 without fill (66,744 with 52,341 fill cells), top 26,626 without fill (102,803 with 76,177); four partitions and the top 84,238 without fill; no tap cells | finished databases of 0c7d83a and 9e18da7 |
-| Cells, placed | -- | partition 12,323, top 21,007; four partitions and the top 70,299 | placed databases, same commits |
+| Cells, signed-off layouts | about 76,000 placed cells | partition 14,403 without fill (66,744 with 52,341 fill cells), top 26,759 without fill (102,591 with 75,832); four partitions and the top 84,371 without fill; no tap cells; SRAMs and partitions not counted | finished databases of 0c7d83a and 664b303 |
+| Cells, placed | -- | partition 12,323, top 20,982; four partitions and the top 70,274 | placed databases, same commits |
 | Cells, planned from the first synthesis | -- | partition corrected from 16,000 to 9,215 synthesized cells (runs/first_synthesis.rst); today 9,313 for the partition and 18,494 for the top, buffers included | `make synth-partition`, 32b505d; synthesis logs, c82e04b and 9e18da7 |
 | Withdrawn SRAM shapes | none in any view or netlist | none in 112 files | `make check-withdrawn` in CI, 405a682 |
 | Scan chains | every chain shifts, and unloads its reset values | 4 of 4 in the partition (2,006 flops), 16 of 16 through the partitions in the top (10,685 flops), each register cleared by reset except those listed in `scripts/scan_shift/registers_without_reset.txt` | `make scan-shift-partition` and `make scan-shift-top`, 9e18da7 |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state` in CI, 405a682 |
-| Stricter antenna probe | ratio at most 220 where the probe flags | worst 202.8 at both levels (739.4 at the top before) | `make antenna-probe`, 9e18da7 (runs/top_fifth_pass.rst) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | `signoff run signoff/fsc_partition.toml --record`, 0c7d83a |
-| Sign-off, top | SIGNOFF PASS | 29 checks pass; levels failed only because the partition's report of c82e04b failed | `signoff run signoff/fsc_top.toml --record`, 9e18da7 |
+| Stricter antenna probe | ratio at most 220 where the probe flags | worst 202.8 at both levels (739.4 at the top before) | `scripts/antenna_probe.sh` on the partition GDS of the release run of 38dad66 (2 gates over 200); top GDS of 9e18da7 (runs/top_fifth_pass.rst) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; the same with `--release` on the clean-checkout rebuild | `signoff run signoff/fsc_partition.toml --record`, 0c7d83a; `--release`, 38dad66 (runs/release.rst) |
+| Sign-off, top | SIGNOFF PASS | **not met**: SIGNOFF FAIL, 29 checks pass and electrical fails on the two slew pins | `signoff run signoff/fsc_top.toml --record`, 664b303 |
 
 ## Status
 
-The partition was made again on a core sized for its measured growth, and
-its utilization at sign-off is 51.2% (runs/partition_utilization.rst). Each
-ECO round now buffers every SRAM output loaded over 56 fF, and the partition
-of 0c7d83a passes sign-off (runs/partition_sram_outputs.rst). The top was made
-again on the partition's views of c82e04b (runs/top_fifth_pass.rst). It
-passes every check of its own (29), and failed only the levels check,
-because that partition's report failed. The top has not yet been signed off
-on the views of 0c7d83a. The RTL is frozen at commit 740bfe8: it has not
-changed since.
+The partition is signed off. Each ECO round now buffers every SRAM output
+loaded over 56 fF, and the partition of 0c7d83a passes sign-off
+(runs/partition_sram_outputs.rst). A clean checkout of 38dad66 rebuilt the
+same layout with `make signoff`, and `signoff run --release` passed on it
+(runs/release.rst).
+
+The top is not signed off, and there is no release 1.0. On the partition's
+new views the top of 664b303 passed 29 checks and failed on two slew pins
+at 2.511 ns against 2.507 ns, and its VDD drop was 1.16% because the strip's
+two outermost VDD rails had no via to the straps. Both were fixed (69a223e,
+38dad66), but in the release run of 38dad66 the top's second ECO round
+stopped on a pin outside its net's guides, which is fixed in 5a7e74e. The
+top has not been run to the end on these fixes (runs/top_sixth_pass.rst).
+The RTL is frozen at commit 740bfe8: it has not changed since.
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -106,18 +114,34 @@ misses while every unchanged net keeps its global-route guides
 - unloads the scan chains after a reset (`make scan-shift-partition`), which
   catches the slot waiting-flag fault that the mutation run cannot see;
 - measures the rebanking latencies on the RTL and on the final netlists
-  (`make latency`, runs/rebanking.rst).
+  (`make latency`, runs/rebanking.rst);
+- buffers every SRAM output loaded over 56 fF in each ECO round, and repairs
+  the top's slew to 95% of the cells' limit;
+- cuts the top's straps at an 8 um halo round the partitions, so that they
+  reach the strip's outermost rails;
+- gives the cross-domain, reset-bound and port-group slacks of the top's
+  sign-off layout (`make integration-figures`), and runs them, the latency
+  runs and the hand-off within `make signoff`.
 
 Open:
 
-- The top on the partition's views of 0c7d83a has not been signed off.
-- `make signoff` has not been run from a clean checkout on these layouts,
-  and there is no release 1.0: the last release run is of commit d6f1320
-  (runs/release.rst), and `signoff run --release` needs nothing open.
-- The integration notes (doc/integration.rst) give the new layouts'
-  figures, except the hold slack between the clock domains, the reset
-  bounds and the port-budget slacks by group, which are from the release run
-  of d6f1320 and have not been measured again.
+- The top: a run of the top from its power grid on commits 38dad66 to
+  666d703, its sign-off, and then `make signoff` from a clean checkout and
+  `signoff run --release` at both levels, the hand-off views, the rebanking
+  figures on the released netlists, and the v1.0 tag.
+- `make flat-timing` on the sign-off outputs of 664b303 (top) and 0c7d83a
+  (partition) fails hold at the slow corner by 0.026 ns (TNS -0.529 ns) on
+  the readout inputs `rdo_qubit_i` into their capture registers. Flat, the
+  input budgets count from the register nearest the mean of all the block's
+  `clk` registers, partitions included, whose clocks arrive 0.16 to 0.60 ns
+  before the top's. The top's own sign-off reads +0.228 ns on the same
+  paths, against +0.808 ns on the layout of 9e18da7, because its tree put
+  the readout capture registers later against the mean. Not fixed.
+- The partition's ECO rounds have no slew margin. Its worst slew is 2.464
+  ns against 2.507 ns and its worst load 293 fF against 300 fF.
+- The integration notes (doc/integration.rst) give the figures of the
+  layouts of c82e04b and 9e18da7, and three groups from the release run of
+  d6f1320. They have not been brought to the current layouts.
 - The clock tree is most of the partition's growth from placement (22,952
   um2 of 35,707). A tree on `sg13g2_buf_8` took 9,000 um2 less but broke
   the port skew and clock slew limits after routing.
