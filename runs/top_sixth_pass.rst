@@ -113,14 +113,31 @@ every net again, after which the shot cycle counter's path to
   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place13430/X' and net 'net13419' at grid (802800, 1587600): found route to 1 pins, expected 3
   Error: eco.tcl, 10 RSZ-0074
 
-``net13419`` lies on the same path. Its guides start at x = 799.2 um, and the
-pin of its load ``_15769_`` (an ``sg13g2_nor3_2`` placed at x = 798.24 um)
-lies in the gcell to their west. The ECO's check that every pin of a touched
-net lies in one of its guides compared the guides with the cell's outline,
-which reaches into them, so the pin was never joined to them. The check now
-compares the pin's own shapes (commit 5a7e74e). On the first round of this
-route it then joined two more pins (the ``scan_en`` and ``test_mode`` port
-buffers, 5.0 and 7.4 um from their nets' guides).
+``net13419`` lies on the same path, and its load ``_15769_`` (an
+``sg13g2_nor3_2``) is placed at x = 798.24 um, west of the net's guides,
+which start at x = 799.2 um. The ECO's check that every pin of a touched net
+lies in one of its guides compared the guides with the cell's outline, so
+the check was changed to compare the pin's own shapes (commit 5a7e74e). That
+was not the cause. Both rounds were run again on this run's routed
+database with commits 5a7e74e and 666d703 (``flow/fsc_top/eco.tcl`` run by
+hand with each round's settings, in a folder of its own). The first round
+joined three more pins to their guides (the ``scan_en`` and ``test_mode``
+port buffers and ``fanout16859``, 5.0 to 8.8 um away) and ended at -0.388 ns,
+and the second round stopped again on the same net:
+
+.. code-block:: text
+
+  flow: eco slow-corner setup WNS -0.388 ns, TNS -0.526 ns; fast-corner hold WNS 0.042 ns
+  [WARNING RSZ-0075] makeBufferedNet failed for driver _15769_/Y
+  [WARNING RSZ-0075] makeBufferedNet failed for driver place13259/X
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place13430/X' and net 'net13419' at grid (802800, 1587600): found route to 1 pins, expected 3
+
+Every pin of ``net13419`` lies inside one of its three guides (Metal1 at
+y = 1,584.0 to 1,591.2 and 1,598.4 to 1,605.6 um, Metal2 from 1,584.0 to
+1,605.6 um), so the cause of RSZ-0074 is still open. The second round reaches
+that net only because the first round's new route left the shot cycle
+counter's path 0.39 to 0.41 ns short, which its own repair had judged met at
++0.041 ns.
 
 The same run showed that make passed the second round's script setting
 (``flow/fsc_top/clock_slew.tcl``) on to the first round, which the second

@@ -141,9 +141,8 @@ proc eco_buffer_sram_outputs {} {
 }
 
 # Return the nets that have a pin outside all of their guides
-# Each pin is judged by its own shapes. A cell that straddles a guide's edge
-# can have its pin in the next gcell, and repair in the next round then
-# stopped on that net (RSZ-0074, route to 1 of 3 pins).
+# Each pin is judged by its own shapes, since a cell that straddles a guide's
+# edge can have its pin in the next gcell.
 proc eco_stale_nets {nets} {
   set stale {}
   foreach net $nets {

@@ -82,9 +82,11 @@ The top is not signed off, and there is no release 1.0. On the partition's
 new views the top of 664b303 passed 29 checks and failed on two slew pins
 at 2.511 ns against 2.507 ns, and its VDD drop was 1.16% because the strip's
 two outermost VDD rails had no via to the straps. Both were fixed (69a223e,
-38dad66), but in the release run of 38dad66 the top's second ECO round
-stopped on a pin outside its net's guides, which is fixed in 5a7e74e. The
-top has not been run to the end on these fixes (runs/top_sixth_pass.rst).
+38dad66), but in the release run of 38dad66 the top's first ECO round left
+the shot cycle counter's path at -0.413 ns after its new route, and the
+second round's setup repair stopped on RSZ-0074. A change to the ECO's pin
+check (5a7e74e) did not cure it, and its cause is open
+(runs/top_sixth_pass.rst).
 The RTL is frozen at commit 740bfe8: it has not changed since.
 
 Closed: the specification and interface, the reference model, the RTL of both
@@ -125,8 +127,9 @@ misses while every unchanged net keeps its global-route guides
 
 Open:
 
-- The top: a run of the top from its power grid on commits 38dad66 to
-  666d703, its sign-off, and then `make signoff` from a clean checkout and
+- The top: the second ECO round's stop on RSZ-0074 and the first round's
+  loss of 0.4 ns on the shot cycle counter's path in its new route, then the
+  top's sign-off, and then `make signoff` from a clean checkout and
   `signoff run --release` at both levels, the hand-off views, the rebanking
   figures on the released netlists, and the v1.0 tag.
 - `make flat-timing` on the sign-off outputs of 664b303 (top) and 0c7d83a
