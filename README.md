@@ -68,7 +68,7 @@ layout that the later fixes give has not been made to the end.
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state` in CI, 405a682 |
 | Stricter antenna probe | ratio at most 220 where the probe flags | worst 202.8 at both levels (739.4 at the top before) | `scripts/antenna_probe.sh` on the partition GDS of the release run of 38dad66 (2 gates over 200); top GDS of 9e18da7 (runs/top_fifth_pass.rst) |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; the same with `--release` on the clean-checkout rebuild | `signoff run signoff/fsc_partition.toml --record`, 0c7d83a; `--release`, 38dad66 (runs/release.rst) |
-| Sign-off, top | SIGNOFF PASS | **not met**: SIGNOFF FAIL, 29 checks pass and electrical fails on the two slew pins | `signoff run signoff/fsc_top.toml --record`, 664b303 |
+| Sign-off, top | SIGNOFF PASS | **not met**: SIGNOFF FAIL, 29 checks pass and electrical fails on the two slew pins, which `signoff/pending` lists | `signoff run signoff/fsc_top.toml --record`, 664b303 |
 
 ## Status
 
