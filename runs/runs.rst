@@ -33,6 +33,7 @@ partition, SRAM buffers   0c7d83a  sign-off         +0.032   0.000    +0.051   0
 top, on buffered SRAMs    664b303  sign-off         +0.235   0.000    +0.064   0         0     395,710      `top_sixth_pass.rst`_
 top, straps at 8 um halo  38dad66  ECO round 1      -0.413   -0.595   +0.041   0         0     --           `top_sixth_pass.rst`_
 top, ECO pin check        666d703  ECO round 1      -0.388   -0.526   +0.042   0         0     --           `top_sixth_pass.rst`_
+top, round 2 sizing only  666d703  ECO round 2      -0.265   -0.279   +0.055   0         0     --           `top_sixth_pass.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. The top's global-route overflow

@@ -167,3 +167,27 @@ where flat timing passed with +0.239 ns. The top's tree of this run clocked
 its own registers later against the partitions' than before. Not fixed: the
 top's tree has to be held to the partitions' arrival, or the capture
 registers given more hold, and the run of 38dad66 onwards may differ.
+
+A second trial of the second round alone, on the first trial's database,
+ran the ECO's setup repairs with ``-skip_buffering`` (a copy of
+``flow/lib/eco.tcl`` outside the repository, not committed). It did not stop,
+so the stop comes from repair_timing's rebuffering on global routes, but
+sizing alone left the path short:
+
+.. code-block:: text
+
+  eco: after hold repair, slow-corner setup WNS -0.133 ns
+  eco: after repair, slow-corner setup WNS -0.055 ns; fast-corner hold WNS 0.060 ns
+
+Its own route then lost the path again, with no routing violation:
+
+.. code-block:: text
+
+  eco: detailed route left 0 violations
+  flow: eco2 slow-corner setup WNS -0.265 ns, TNS -0.279 ns; fast-corner hold WNS 0.055 ns
+
+The first round's estimate of the path was +0.041 ns before its route and
+-0.388 ns after it, and the second round's -0.055 ns and -0.265 ns, so each
+round's reroute of every net, and not its repair, loses the path. Keeping the routes of the nets that a round does not touch,
+or repairing that path with a margin that covers the reroute, are the next
+steps.
