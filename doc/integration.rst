@@ -383,7 +383,7 @@ notes. The partition's SRAM output that drove 64.87 fF is now buffered, and
 the partition of 0c7d83a passes sign-off with its worst SRAM load at
 54.0 fF, but the top has not yet been signed off on that partition's views,
 so the figures here are still those of the layouts named above. Flat timing
-on the sign-off outputs of 664b303 (top) and 0c7d83a (partition) missed hold
+on the sign-off outputs of 1674ab0 (top) and 0c7d83a (partition) missed hold
 at the slow corner by 0.026 ns on the readout inputs, because the input
 budgets, counted from the mean arrival of every ``clk`` register of the block,
 partitions included, fall earlier than the top's own registers suggest.

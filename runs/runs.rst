@@ -30,7 +30,7 @@ partition, ECO-only hold  14d2155  ECO round 1      -2.823   --       -0.066   0
 partition, 52% outline    c82e04b  sign-off         +0.053   0.000    +0.066   0         0     252,733      `partition_utilization.rst`_
 top, on 52% partition     9e18da7  sign-off         +0.163   0.000    +0.073   0         0     393,260      `top_fifth_pass.rst`_
 partition, SRAM buffers   0c7d83a  sign-off         +0.032   0.000    +0.051   0         0     252,799      `partition_sram_outputs.rst`_
-top, on buffered SRAMs    664b303  sign-off         +0.235   0.000    +0.064   0         0     395,710      `top_sixth_pass.rst`_
+top, on buffered SRAMs    1674ab0  sign-off         +0.235   0.000    +0.064   0         0     395,710      `top_sixth_pass.rst`_
 top, straps at 8 um halo  38dad66  ECO round 1      -0.413   -0.595   +0.041   0         0     --           `top_sixth_pass.rst`_
 top, ECO pin check        666d703  ECO round 1      -0.388   -0.526   +0.042   0         0     --           `top_sixth_pass.rst`_
 top, round 2 sizing only  666d703  ECO round 2      -0.265   -0.279   +0.055   0         0     --           `top_sixth_pass.rst`_

@@ -3,7 +3,7 @@ Top: sixth pass, on the partition with buffered SRAM outputs
 
 The partition of commit 0c7d83a buffers every SRAM output loaded over 56 fF
 (``partition_sram_outputs.rst``), so its views changed and the top was run
-again from its floorplan (``make finish-top``, 8 threads, commit 664b303).
+again from its floorplan (``make finish-top``, 8 threads, commit 1674ab0).
 Its sign-off run failed on two pins, and read a static drop three times the
 last pass's. Both causes were fixed, and the top was run again from its
 power grid at commit 38dad66.
@@ -11,7 +11,7 @@ power grid at commit 38dad66.
 First run
 ---------
 
-``signoff run signoff/fsc_top.toml --record`` at commit 664b303:
+``signoff run signoff/fsc_top.toml --record`` at commit 1674ab0:
 
 .. code-block:: text
 
@@ -100,7 +100,7 @@ The lock check has nothing to compare in a clone, whose folder has no
 locked limits beside it.
 
 The top's power grid changed, and with it the global route (setup WNS
--1.392 ns against -0.424 ns at 664b303) and the detailed route (-0.244 ns
+-1.392 ns against -0.424 ns at 1674ab0) and the detailed route (-0.244 ns
 against -0.049 ns). The first ECO round repaired to +0.041 ns and then routed
 every net again, after which the shot cycle counter's path to
 ``u_part2/run_stop_i`` missed by 0.413 ns: its ``sg13g2_a21oi_2`` drove
@@ -148,7 +148,7 @@ left the script out. Both rounds now set it themselves and stamp it (commit
 Flat timing
 -----------
 
-``make flat-timing`` on the sign-off outputs of 664b303 (top) and 0c7d83a
+``make flat-timing`` on the sign-off outputs of 1674ab0 (top) and 0c7d83a
 (partition) failed hold at the slow corner in both modes:
 
 .. code-block:: text

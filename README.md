@@ -28,7 +28,7 @@ writes, holds the partition's sign-off figures of 0c7d83a and the top's of
 9e18da7, the last top layout that passed every check of its own. The partition's
 layout was made at commit 0c7d83a, and the same layout was rebuilt and
 signed off with `--release` in a clean checkout of 38dad66. The top's
-figures are from its layout of commit 664b303 on that partition's views,
+figures are from its layout of commit 1674ab0 on that partition's views,
 whose sign-off failed on two slew pins (runs/top_sixth_pass.rst). The top
 layout that the later fixes give has not been made to the end.
 
@@ -36,7 +36,7 @@ layout that the later fixes give has not been made to the end.
 |---|---|---|---|
 | Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | partition sign-off run, bench run `test=workload`, 0c7d83a; the same on both final netlists (`make latency`, runs/rebanking.rst) |
 | Feedforward latency | at most 10 cycles | 10 cycles taken, 9 untaken | same runs, `test=feedforward` |
-| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, and 24 of 24 gate-level runs at each level | partition sign-off run, 0c7d83a; top sign-off run, 664b303 |
+| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, and 24 of 24 gate-level runs at each level | partition sign-off run, 0c7d83a; top sign-off run, 1674ab0 |
 | Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | same runs |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | same runs |
 | Partition setup, routed | WNS 0 or better | +0.032 ns (`instruction[41]` to the instruction register's clock gate) | partition sign-off run, 0c7d83a |
@@ -48,7 +48,7 @@ layout that the later fixes give has not been made to the end.
 | Partition power and static IR drop | IR drop 1.5% | 8.26 mW, 0.13% on VSS, 0.07% on VDD | same run |
 | Partition utilization | 52 +/- 1.5% at the final database | 51.2% signed off; 48.7% placed, 51.8% projected to sign-off | `make check-floorplan`, 0c7d83a |
 | Partition outline | die area at most 1,520,000 um2, at most 1.4:1 | 1,263.4 x 1,194.5 um, 1,509,060 um2, 1.06:1 | same run; partition sign-off run |
-| Top setup, slow corner | WNS 0 or better | +0.235 ns (`u_readout.capture_qubit[18]` to `result_value[203]`) | top sign-off run, 664b303 |
+| Top setup, slow corner | WNS 0 or better | +0.235 ns (`u_readout.capture_qubit[18]` to `result_value[203]`) | top sign-off run, 1674ab0 |
 | Top hold | 0 or better | +0.064 ns at the fast corner (a crossbar buffer's data register to the next one's scan input) | same run |
 | Top recovery | 0 or better | +1.994 ns (func, slow corner); +29.75 ns against one shift period | same run |
 | Top routing, antenna, DRC and LVS | clean | clean | same run |
@@ -56,11 +56,11 @@ layout that the later fixes give has not been made to the end.
 | Top clock slew | at most 150 ps at typical | 84.5 ps | same run |
 | Top slew and capacitance | within the cells' limits | **missed**: two pins of one net at 2.511 ns against 2.507 ns at the slow corner; capacitance 288.3 fF against 300 fF | same run |
 | Top power and static IR drop | IR drop 1.5% | 45.11 mW, 1.16% on VDD, 0.17% on VSS (the partition's own drop of 0.13% comes on top); the VDD figure was from two rails without straps, since fixed | same run |
-| Top outline | die area at most 7,620,000 um2, at most 1.4:1 | 2,586.7 x 2,918.2 um, 7,548,600 um2, 1.13:1 | `make check-floorplan-top`, 9e18da7 (the floorplan has not changed since); top sign-off run, 664b303 |
-| Flat timing on sign-off outputs | no negative slack | **missed**: hold -0.026 ns at the slow corner (readout inputs, see Status), setup +0.032 ns; fast corner setup +2.131 ns and hold +0.038 ns; the same in both modes | `make flat-timing`, 664b303 top and 0c7d83a partition |
+| Top outline | die area at most 7,620,000 um2, at most 1.4:1 | 2,586.7 x 2,918.2 um, 7,548,600 um2, 1.13:1 | `make check-floorplan-top`, 9e18da7 (the floorplan has not changed since); top sign-off run, 1674ab0 |
+| Flat timing on sign-off outputs | no negative slack | **missed**: hold -0.026 ns at the slow corner (readout inputs, see Status), setup +0.032 ns; fast corner setup +2.131 ns and hold +0.038 ns; the same in both modes | `make flat-timing`, 1674ab0 top and 0c7d83a partition |
 | clk and ctl_clk mean insertion delay | equal | 0.019 ns apart (slow), 0.109 ns (fast) | top clock stage log, 38dad66 |
 | Channels between partitions | at most 40 um | 39.84 um | `make check-floorplan-top`, 9e18da7 |
-| Cells, signed-off layouts | about 76,000 placed cells | partition 14,403 without fill (66,744 with 52,341 fill cells), top 26,759 without fill (102,591 with 75,832); four partitions and the top 84,371 without fill; no tap cells; SRAMs and partitions not counted | finished databases of 0c7d83a and 664b303 |
+| Cells, signed-off layouts | about 76,000 placed cells | partition 14,403 without fill (66,744 with 52,341 fill cells), top 26,759 without fill (102,591 with 75,832); four partitions and the top 84,371 without fill; no tap cells; SRAMs and partitions not counted | finished databases of 0c7d83a and 1674ab0 |
 | Cells, placed | -- | partition 12,323, top 20,982; four partitions and the top 70,274 | placed databases, same commits |
 | Cells, planned from the first synthesis | -- | partition corrected from 16,000 to 9,215 synthesized cells (runs/first_synthesis.rst); today 9,313 for the partition and 18,494 for the top, buffers included | `make synth-partition`, 32b505d; synthesis logs, c82e04b and 9e18da7 |
 | Withdrawn SRAM shapes | none in any view or netlist | none in 112 files | `make check-withdrawn` in CI, 405a682 |
@@ -68,7 +68,7 @@ layout that the later fixes give has not been made to the end.
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state` in CI, 405a682 |
 | Stricter antenna probe | ratio at most 220 where the probe flags | worst 202.8 at both levels (739.4 at the top before) | `scripts/antenna_probe.sh` on the partition GDS of the release run of 38dad66 (2 gates over 200); top GDS of 9e18da7 (runs/top_fifth_pass.rst) |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; the same with `--release` on the clean-checkout rebuild | `signoff run signoff/fsc_partition.toml --record`, 0c7d83a; `--release`, 38dad66 (runs/release.rst) |
-| Sign-off, top | SIGNOFF PASS | **not met**: SIGNOFF FAIL, 29 checks pass and electrical fails on the two slew pins, which `signoff/pending` lists | `signoff run signoff/fsc_top.toml --record`, 664b303 |
+| Sign-off, top | SIGNOFF PASS | **not met**: SIGNOFF FAIL, 29 checks pass and electrical fails on the two slew pins, which `signoff/pending` lists | `signoff run signoff/fsc_top.toml --record`, 1674ab0 |
 
 ## Status
 
@@ -79,7 +79,7 @@ same layout with `make signoff`, and `signoff run --release` passed on it
 (runs/release.rst).
 
 The top is not signed off, and there is no release 1.0. On the partition's
-new views the top of 664b303 passed 29 checks and failed on two slew pins
+new views the top of 1674ab0 passed 29 checks and failed on two slew pins
 at 2.511 ns against 2.507 ns, and its VDD drop was 1.16% because the strip's
 two outermost VDD rails had no via to the straps. Both were fixed (69a223e,
 38dad66), but in the release run of 38dad66 the top's first ECO round left
@@ -132,7 +132,7 @@ Open:
   top's sign-off, and then `make signoff` from a clean checkout and
   `signoff run --release` at both levels, the hand-off views, the rebanking
   figures on the released netlists, and the v1.0 tag.
-- `make flat-timing` on the sign-off outputs of 664b303 (top) and 0c7d83a
+- `make flat-timing` on the sign-off outputs of 1674ab0 (top) and 0c7d83a
   (partition) fails hold at the slow corner by 0.026 ns (TNS -0.529 ns) on
   the readout inputs `rdo_qubit_i` into their capture registers. Flat, the
   input budgets count from the register nearest the mean of all the block's
