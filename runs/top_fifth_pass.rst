@@ -94,14 +94,14 @@ Stricter antenna probe
 0.16 um2 or less given no credit, on each level's final GDS. Each flagged
 cell input shows as two gate polygons.
 
-======================================== ========================== ==========================
+======================================== ============================ ==========================
 GDS                                      Before (release run d6f1320) After (this pass)
-======================================== ========================== ==========================
-partition, gate polygons over 200        2                          4
-partition, worst ratio                   212.0                      202.8
-top, gate polygons over 200              12                         4
-top, worst ratio                         739.4                      202.8
-======================================== ========================== ==========================
+======================================== ============================ ==========================
+partition, gate polygons over 200        2                            4
+partition, worst ratio                   212.0                        202.8
+top, gate polygons over 200              12                           4
+top, worst ratio                         739.4                        202.8
+======================================== ============================ ==========================
 
 The top's four are the partition's own (ratio 202.8 and 200.1, within the
 220 that may stand). The hold buffer at 739 and the latest-result register
