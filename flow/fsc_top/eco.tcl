@@ -7,4 +7,22 @@ source [file join $::env(FLOW_DIR) fsc_top setup.tcl]
 # before its route.
 set ::eco_max_transition 2.38
 
+# Repair the core clock's input hold 0.25 ns past the budget
+# The port budgets count from the mean arrival of the registers that a run
+# times. The top's own sign-off sees its 2,566 registers; timed flat, the
+# partitions' 8,048 registers, clocked 0.16 to 0.60 ns before the top's, move
+# that mean 0.26 ns earlier at the slow corner (flat timing of 1674ab0), and
+# the readout inputs missed hold by 0.026 ns there.
+set ::eco_input_hold_margin {clk 0.25}
+
+# Repair setup by sizing and pin swaps, after buffering heavy nets
+# repair_timing's buffering found no global route for any net that it tried
+# on the routed top (RSZ-0075) and stopped on RSZ-0074 in the second round.
+# A weak driver of more than 100 fF on a path within 0.3 ns of the setup
+# limit gets a buffer beside it instead: at 38dad66 an a21oi_2 drove 184 fF
+# to the partitions' run_stop_i, 0.96 ns of the shot counter's path, which
+# each round's reroute moved by 0.2 to 0.4 ns.
+set ::eco_setup_moves {-skip_buffering -skip_gate_cloning}
+set ::eco_critical_loads {0.3 0.100}
+
 source [file join $::env(FLOW_DIR) lib eco.tcl]

@@ -6,6 +6,28 @@ set stage [flow_env ECO_STAGE]
 set stage_dir [file join [flow_env BLOCK_BUILD_DIR] $stage]
 set routed [grt::have_detailed_routes]
 
+# Return the slow-corner capacitance of a net, in pF
+proc eco_net_load {net} {
+  utl::redirectStringBegin
+  report_net -corner slow -digits 5 [get_full_name $net]
+  set report [utl::redirectStringEnd]
+  if {![regexp {Total capacitance: ([\d.]+)} $report -> load]} {
+    error "eco: no total capacitance in the net report of [get_full_name $net]"
+  }
+  return $load
+}
+
+# Drive a pin's whole net from a new buffer at the pin
+proc eco_buffer_at_pin {pin cell prefix} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set tag [llength [$block getInsts]]
+  insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] \
+    -buffer_name ${prefix}_buffer_$tag -net_name ${prefix}_net_$tag \
+    -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+}
+
 # Upsize the driver of each pin over its slew or capacitance limit to the
 # strongest cell of its kind
 proc eco_upsize_electrical {} {
@@ -47,17 +69,9 @@ proc eco_upsize_electrical {} {
       # A macro's output gets a small buffer at its pin, which takes the
       # wire's load off the pin
       foreach output_name [dict get $driver_pins $name] {
-        set output [get_pins $output_name]
-        set net [get_nets -of_objects $output]
-        set iterm [sta::sta_to_db_pin $output]
-        set micron [[ord::get_db_block] getDbUnitsPerMicron]
-        set box [$iterm getBBox]
         incr buffered
-        set tag [llength [[ord::get_db_block] getInsts]]
-        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name $net] -buffer_name eco_pin_buffer_$tag \
-          -net_name eco_pin_net_$tag \
-          -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
-        puts "eco: buffered [get_full_name $output] ($master)"
+        eco_buffer_at_pin [get_pins $output_name] sg13g2_buf_2 eco_pin
+        puts "eco: buffered $output_name ($master)"
       }
       continue
     }
@@ -102,13 +116,7 @@ proc eco_sram_output_loads {} {
     if {$net eq "" || $net eq "NULL"} {
       continue
     }
-    utl::redirectStringBegin
-    report_net -corner slow -digits 5 [get_full_name $net]
-    set report [utl::redirectStringEnd]
-    if {![regexp {Total capacitance: ([\d.]+)} $report -> load]} {
-      error "eco: no total capacitance in the net report of $name"
-    }
-    lappend loads $name $load
+    lappend loads $name [eco_net_load $net]
   }
   return $loads
 }
@@ -121,23 +129,55 @@ proc eco_sram_output_loads {} {
 # takes the wire's load off the SRAM.
 proc eco_buffer_sram_outputs {} {
   set limit [flow_env ECO_SRAM_OUTPUT_LOAD]
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
   set buffered 0
   foreach {name load} [eco_sram_output_loads] {
     if {$load <= $limit} {
       continue
     }
-    set pin [get_pins $name]
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set tag [llength [$block getInsts]]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $pin]] \
-      -buffer_name eco_sram_buffer_$tag -net_name eco_sram_net_$tag \
-      -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+    eco_buffer_at_pin [get_pins $name] sg13g2_buf_2 eco_sram
     puts [format "eco: buffered %s at %.2f fF" $name [expr {$load * 1000}]]
     incr buffered
   }
   puts [format "eco: %d SRAM outputs over %.1f fF buffered" $buffered [expr {$limit * 1000}]]
+}
+
+# Buffer each weak driver of a heavy net on a path near the setup limit
+# On a routed database repair_timing builds its buffer trees from global
+# routes, which the guides of a routed net do not always give back: the top's
+# repair reported RSZ-0075 for every net that it tried to buffer and stopped
+# on RSZ-0074. A level that repairs by sizing alone buffers here instead:
+# every cell short of the strongest sizes that drives more than load_limit
+# (pF, slow corner) on a path within slack_limit (ns) of the setup limit
+# gets an sg13g2_buf_8 beside it, which takes the whole net.
+proc eco_buffer_critical_loads {slack_limit load_limit} {
+  set drivers {}
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $slack_limit]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_* $master] || [regexp {_(8|16)$} $master]} {
+        continue
+      }
+      set load [eco_net_load [get_nets -of_objects $pin]]
+      if {$load > $load_limit} {
+        dict set drivers [get_full_name $pin] [list $master [expr {$load * 1000}]]
+      }
+    }
+  }
+  dict for {name entry} $drivers {
+    eco_buffer_at_pin [get_pins $name] sg13g2_buf_8 eco_load
+    puts [format "eco: buffered %s (%s) at %.1f fF" $name {*}$entry]
+  }
+  puts [format "eco: %d weak drivers over %.0f fF on %d paths within %.3f ns of the setup limit buffered" \
+    [dict size $drivers] [expr {$load_limit * 1000}] [llength $paths] $slack_limit]
 }
 
 # Return the nets that have a pin outside all of their guides
@@ -229,6 +269,32 @@ proc eco_clear_congested_guides {} {
   puts "eco: $cleared congested guides marked uncongested"
 }
 
+# Move the least input delay of one clock's inputs earlier by a margin
+# OpenSTA can't replace or remove an input delay that has a reference pin, so
+# each such delay is set again from the constraints as written, with the
+# same clock and reference pin, and the tighter value holds for the rest of
+# the round. Only the hold repair and the round's own reports see it.
+proc eco_tighten_input_holds {clock margin} {
+  set file [file join [flow_env BLOCK_BUILD_DIR] [flow_env ECO_STAGE] constraints_before_hold.sdc]
+  write_sdc $file
+  set written [open $file]
+  set lines [split [read $written] "\n"]
+  close $written
+  set tightened 0
+  foreach line $lines {
+    if {![regexp {^set_input_delay ([-\d.]+) -clock \[get_clocks \{(\S+)\}\] -min (.*)$} $line -> value name rest]
+        || $name ne $clock} {
+      continue
+    }
+    eval "set_input_delay [format %.4f [expr {$value - $margin}]] -clock \[get_clocks {$clock}\] -min $rest"
+    incr tightened
+  }
+  if {$tightened == 0} {
+    error "eco: no least input delay of $clock in the written constraints"
+  }
+  puts [format "eco: %d least input delays of %s moved %.3f ns earlier for the hold repair" $tightened $clock $margin]
+}
+
 # Time a routed database on its extracted parasitics
 if {$routed} {
   route_extract $stage
@@ -278,8 +344,13 @@ if {[info exists ::eco_max_transition]} {
 # buffer it a second time.
 eco_buffer_sram_outputs
 eco_upsize_electrical
+# A level that repairs setup by sizing alone buffers its heavy nets first
+set setup_moves [expr {[info exists ::eco_setup_moves] ? $::eco_setup_moves : {}}]
+if {[info exists ::eco_critical_loads]} {
+  eco_buffer_critical_loads {*}$::eco_critical_loads
+}
 # Buffer removal crashes on the extracted database (UnbufferMove).
-repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal {*}$setup_moves
 
 # Keep hold repair off the reset trees
 # repair_timing weighs setup but not recovery, and a delay cell that it put
@@ -316,6 +387,10 @@ if {[llength $held] != [dict size $reset_nets]} {
 set_dont_touch $held
 puts "eco: [llength $held] reset tree nets held for the hold repair"
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Repair the inputs' hold with a margin where the level asks for one
+if {[info exists ::eco_input_hold_margin]} {
+  eco_tighten_input_holds {*}$::eco_input_hold_margin
+}
 repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN] -setup_margin [flow_env ECO_SETUP_MARGIN]
 puts [format "eco: after repair, hold WNS %.3f ns fast, %.3f ns slow, in both modes" \
   [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
@@ -353,7 +428,7 @@ puts [format "eco: %d registers on %d reset nets got a delay cell for removal; h
   [llength [concat {*}[dict values $late_pins]]] [dict size $late_pins] [sta::worst_slack -min -corner fast]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts [format "eco: after hold repair, slow-corner setup WNS %.3f ns" [sta::worst_slack -max -corner slow]]
-repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin [flow_env ECO_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal {*}$setup_moves
 puts [format "eco: after repair, slow-corner setup WNS %.3f ns; fast-corner hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
