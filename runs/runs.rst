@@ -34,9 +34,13 @@ top, on buffered SRAMs    1674ab0  sign-off         +0.235   0.000    +0.064   0
 top, straps at 8 um halo  38dad66  ECO round 1      -0.413   -0.595   +0.041   0         0     --           `top_sixth_pass.rst`_
 top, ECO pin check        666d703  ECO round 1      -0.388   -0.526   +0.042   0         0     --           `top_sixth_pass.rst`_
 top, round 2 sizing only  666d703  ECO round 2      -0.265   -0.279   +0.055   0         0     --           `top_sixth_pass.rst`_
+top, load buffers (b)     570f97e  ECO round 2      +0.360   0.000    +0.075   0         0     --           `top_seventh_pass.rst`_
+partition, pin shapes     570f97e  ECO round 2      +0.109   0.000    +0.050   0         0     --           `top_seventh_pass.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
-Hold is not repaired before the clock tree. The top's global-route overflow
+Hold is not repaired before the clock tree. (b) is the sixth pass's routed
+top with the ECO of 570f97e, whose hold figure counts from the core clock's
+inputs moved 0.25 ns earlier. The top's global-route overflow
 was not read before commit e6e5e01: FastRoute prints its overflow table only
 when verbose, and the flow took the missing figure for 0. (a) is the count of
 overflowing gcell edges in that run's congestion report, most of them on AXI
@@ -77,3 +81,4 @@ failing test. CI runs the coverage check from commit 27ed34a on.
 .. _top_fifth_pass.rst: top_fifth_pass.rst
 .. _partition_sram_outputs.rst: partition_sram_outputs.rst
 .. _top_sixth_pass.rst: top_sixth_pass.rst
+.. _top_seventh_pass.rst: top_seventh_pass.rst
