@@ -3,8 +3,11 @@
 # straight on branch nets up to 850 um from their driver, where their clock
 # slew reached 182 ps at the typical corner against the limit of 150 ps.
 # Each such register now gets a buffer beside it. The slow corner's slew is
-# about 1.25 times the typical one.
-set slew_limit [expr {0.150 * 1.25}]
+# about 1.25 times the typical one. The limit keeps 15% for the round's own
+# route of every net: in the release run of 570f97e a register under the
+# limit before the second round's route read 0.208 ns at the slow corner
+# and 162 ps at the typical one after it.
+set slew_limit [expr {0.150 * 1.25 * 0.85}]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 

@@ -107,6 +107,61 @@ proc eco_upsize_electrical {} {
   puts "eco: $pins pins over their slew or capacitance limits, upsized $upsized and buffered $buffered of their [dict size $drivers] drivers"
 }
 
+# Return the kit SRAM input pins whose slew at a corner is over its limit
+# limits is a list of corner and slew pairs. The kit's SRAM views accept
+# input slews up to the last point of their tables, 0.38 ns at the fast
+# corner and 0.5952 ns at the slow one, and sign-off holds the pins to them.
+proc eco_sram_input_slews {limits} {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set over {}
+  set checked 0
+  foreach pin [get_pins -quiet -of_objects $cells -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr checked
+    foreach {corner limit} $limits {
+      utl::redirectStringBegin
+      report_slews -corner $corner -digits 4 $pin
+      set report [utl::redirectStringEnd]
+      if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $report -> rise fall]} {
+        error "eco: no slews in the report of [get_full_name $pin]: $report"
+      }
+      if {max($rise, $fall) > $limit} {
+        puts [format "eco: %s slew %.4f ns at the %s corner, over %.3f ns" [get_full_name $pin] \
+          [expr {max($rise, $fall)}] $corner $limit]
+        lappend over [get_full_name $pin]
+        break
+      }
+    }
+  }
+  if {$checked == 0} {
+    error "eco: no SRAM input pin to check"
+  }
+  puts "eco: [llength $over] of $checked SRAM input pins over their slew limits"
+  return $over
+}
+
+# Drive each kit SRAM input pin over its slew limit from a buffer beside it
+# The slew at such a pin comes from a long wire that the pin shares with
+# other loads, so a stronger driver leaves most of it.
+proc eco_buffer_sram_inputs {limits} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set pins [eco_sram_input_slews $limits]
+  foreach name $pins {
+    set pin [get_pins $name]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set tag [llength [$block getInsts]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -buffer_name eco_sram_input_buffer_$tag -net_name eco_sram_input_net_$tag \
+      -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+    puts "eco: buffered $name"
+  }
+  puts "eco: [llength $pins] SRAM input pins buffered"
+}
+
 # Return each kit SRAM output pin with its net's slow-corner capacitance
 proc eco_sram_output_loads {} {
   set loads {}
@@ -343,6 +398,9 @@ if {[info exists ::eco_max_transition]} {
 # load until it is routed again, so the upsizing pass, which reads it, would
 # buffer it a second time.
 eco_buffer_sram_outputs
+if {[info exists ::eco_sram_input_slews]} {
+  eco_buffer_sram_inputs $::eco_sram_input_slews
+}
 eco_upsize_electrical
 # A level that repairs setup by sizing alone buffers its heavy nets first
 set setup_moves [expr {[info exists ::eco_setup_moves] ? $::eco_setup_moves : {}}]
