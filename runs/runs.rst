@@ -36,6 +36,8 @@ top, ECO pin check        666d703  ECO round 1      -0.388   -0.526   +0.042   0
 top, round 2 sizing only  666d703  ECO round 2      -0.265   -0.279   +0.055   0         0     --           `top_sixth_pass.rst`_
 top, load buffers (b)     570f97e  ECO round 2      +0.360   0.000    +0.075   0         0     --           `top_seventh_pass.rst`_
 partition, pin shapes     570f97e  ECO round 2      +0.109   0.000    +0.050   0         0     --           `top_seventh_pass.rst`_
+partition, release run    570f97e  sign-off         +0.109   0.000    +0.050   0         0     252,773      `top_seventh_pass.rst`_
+top, release run          570f97e  sign-off         +0.225   0.000    +0.078   0         0     392,208      `top_seventh_pass.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. (b) is the sixth pass's routed

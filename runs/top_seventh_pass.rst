@@ -140,3 +140,95 @@ corner's spread is smaller (``u_part2`` 0.182 ns early). The top's tree was
 not changed: holding the tree to the partitions' arrival would move every
 path between the top and the partitions and needs a run from the clock
 stage.
+
+Release run of 570f97e
+----------------------
+
+``make signoff`` in a clean clone of commit 570f97e, with ``build`` linked
+to an empty folder, on 8 threads, built both levels in 105 minutes to the
+top's GDS:
+
+.. code-block:: text
+
+  kit                    PASS
+  partition-gds          PASS
+  partition-views        PASS
+  top-gds                PASS
+  signoff-partition      FAIL
+  signoff-top            FAIL
+  check-withdrawn        PASS
+  check-floorplan        PASS
+  check-floorplan-top    PASS
+  scan-shift-partition   PASS
+  scan-shift-top         PASS
+  four-state             PASS
+  flat-timing            PASS
+  integration-figures    NOT RUN
+  latency                NOT RUN
+  handoff                NOT RUN
+
+The partition's stages gave the figures of the rebuild above. Its sign-off
+failed on one net:
+
+.. code-block:: text
+
+  FAIL  electrical   17 of 19 items passed, 94 s
+        fail slew/func/fast_1p32V_m40C: 2 pins over; worst u_fetch.u_bank0.u_sram/A_DIN[52] 0.387 ns (at most 0.38), u_fetch.u_bank1.u_sram/A_DIN[52] 0.3862 ns (at most 0.38)
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL fsc_partition (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Sign-off holds an SRAM's input slew to the last point of its timing tables,
+0.38 ns at the fast corner and 0.5952 ns at the slow one. ``load_data[52]``
+drives both program banks' ``A_DIN[52]`` from one ``sg13g2_buf_16``; the
+first ECO round joined that driver to the net's guides, and its route after
+the second round read 0.387 ns at the fast corner and 0.589 ns at the slow
+one. Its setup was +0.109 ns and hold +0.050 ns at sign-off.
+
+The top's ECO rounds buffered three weak drivers (109.8, 129.5 and 120.3 fF)
+and read +0.233 ns and then +0.225 ns of setup after their routes. Its
+sign-off failed on one register's clock slew, on the pending row of the
+sixth pass, whose pins now pass, and on the partition's verdict:
+
+.. code-block:: text
+
+  FAIL  electrical   19 of 20 items passed, 108 s
+        fail pending/slew/*/slow_1p08V_125C: nothing fails under the pending row fsc_top:electrical:slew/*/slow_1p08V_125C: remove the row
+  FAIL  clocks       14 of 16 items passed, 172 s
+        fail slew/func/typ_1p20V_25C: 162.35 ps (at most 150), u_crossbar.g_buffer[0].ready_previous$_DFF_PN0_/CLK; 1 of 2663 pins over
+  FAIL  levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL fsc_top (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: lock, frozen, rebuilt, faults
+
+Its other figures: setup +0.225 ns (``u_readout.capture_qubit[6]`` to
+``result_value[176]``), hold +0.078 ns at the fast corner, port skew
+0.413 ns (``clk``) and 0.130 ns (``ctl_clk``), worst slew 2.161 ns and load
+287.9 fF at the slow corner, 45.01 mW, and a static drop of 0.149% on VDD and
+0.157% on VSS, down from 1.16% on VDD at 1674ab0 with the straps at the 8 um
+halo. The register's clock pin read under the clock-slew edit's limit of
+0.188 ns at the slow corner before the second round's route, and 0.208 ns
+after it.
+
+Flat timing passed at every corner and mode, with the top's input hold
+repaired 0.25 ns past its budget:
+
+.. code-block:: text
+
+  func slow_1p08V_125C PASS setup WNS 0.109 TNS 0.000, hold WNS 0.225 TNS 0.000, boundary setup 0.539 hold 0.304, partition skew -0.644 ns
+  func fast_1p32V_m40C PASS setup WNS 2.028 TNS 0.000, hold WNS 0.050 TNS 0.000, boundary setup 3.043 hold 0.098, partition skew -0.201 ns
+  shift slow_1p08V_125C PASS setup WNS 14.080 TNS 0.000, hold WNS 0.225 TNS 0.000, boundary setup 16.333 hold 0.304, partition skew -0.644 ns
+  shift fast_1p32V_m40C PASS setup WNS 17.109 TNS 0.000, hold WNS 0.050 TNS 0.000, boundary setup 17.760 hold 0.098, partition skew -0.201 ns
+
+The stricter antenna probe (``scripts/antenna_probe.sh``) on this run's GDS
+flagged 6 gates over 200 at each level, all at ratios of 200.4 to 202.8;
+the top's report lists the same six gate shapes as the partition's.
+
+Fixes, commit 4596c88:
+
+- The partition's ECO gives each SRAM input pin whose slew is over nine
+  tenths of its corner's table range (0.342 ns fast, 0.536 ns slow) an
+  ``sg13g2_buf_4`` beside it (``eco_buffer_sram_inputs``). On this run's
+  second-round database it flagged the two ``A_DIN[52]`` pins of 1,178
+  SRAM inputs.
+- The top's clock-slew edit takes every register clock pin over 85% of its
+  limit, 0.159 ns at the slow corner. On this run's second-round database
+  that limit flags 8 pins on 3 nets, where 0.188 ns flags 1.
+- The pending list is empty.
