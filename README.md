@@ -29,8 +29,10 @@ writes, holds the partition's sign-off figures of 0c7d83a and the top's of
 layout was made at commit 0c7d83a, and the same layout was rebuilt and
 signed off with `--release` in a clean checkout of 38dad66. The top's
 figures are from its layout of commit 1674ab0 on that partition's views,
-whose sign-off failed on two slew pins (runs/top_sixth_pass.rst). The top
-layout that the later fixes give has not been made to the end.
+whose sign-off failed on two slew pins (runs/top_sixth_pass.rst). The
+release run of 570f97e made both levels to sign-off, which failed at each
+level on one miss (see Status); the flat-timing and antenna-probe rows come
+from that run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -54,10 +56,10 @@ layout that the later fixes give has not been made to the end.
 | Top routing, antenna, DRC and LVS | clean | clean | same run |
 | Top port skew | at most 0.5 ns | 0.387 ns (clk, slow corner, 942 port registers), 0.039 ns (ctl_clk) | same run |
 | Top clock slew | at most 150 ps at typical | 84.5 ps | same run |
-| Top slew and capacitance | within the cells' limits | **missed**: two pins of one net at 2.511 ns against 2.507 ns at the slow corner; capacitance 288.3 fF against 300 fF | same run |
+| Top slew and capacitance | within the cells' limits | **missed** at 1674ab0: two pins of one net at 2.511 ns against 2.507 ns at the slow corner; at 570f97e no pin over, worst 2.161 ns and 287.9 fF | same run; release run of 570f97e |
 | Top power and static IR drop | IR drop 1.5% | 45.11 mW, 1.16% on VDD, 0.17% on VSS (the partition's own drop of 0.13% comes on top); the VDD figure was from two rails without straps, since fixed | same run |
 | Top outline | die area at most 7,620,000 um2, at most 1.4:1 | 2,586.7 x 2,918.2 um, 7,548,600 um2, 1.13:1 | `make check-floorplan-top`, 9e18da7 (the floorplan has not changed since); top sign-off run, 1674ab0 |
-| Flat timing on sign-off outputs | no negative slack | **missed**: hold -0.026 ns at the slow corner (readout inputs, see Status), setup +0.032 ns; fast corner setup +2.131 ns and hold +0.038 ns; the same in both modes | `make flat-timing`, 1674ab0 top and 0c7d83a partition |
+| Flat timing on sign-off outputs | no negative slack | slow corner setup +0.109 ns, hold +0.225 ns; fast corner setup +2.028 ns, hold +0.050 ns; the same in both modes (-0.026 ns hold at 1674ab0) | `make flat-timing` in the release run of 570f97e, whose sign-off failed on the misses in Status |
 | clk and ctl_clk mean insertion delay | equal | 0.019 ns apart (slow), 0.109 ns (fast) | top clock stage log, 38dad66 |
 | Channels between partitions | at most 40 um | 39.84 um | `make check-floorplan-top`, 9e18da7 |
 | Cells, signed-off layouts | about 76,000 placed cells | partition 14,403 without fill (66,744 with 52,341 fill cells), top 26,759 without fill (102,591 with 75,832); four partitions and the top 84,371 without fill; no tap cells; SRAMs and partitions not counted | finished databases of 0c7d83a and 1674ab0 |
@@ -66,27 +68,29 @@ layout that the later fixes give has not been made to the end.
 | Withdrawn SRAM shapes | none in any view or netlist | none in 112 files | `make check-withdrawn` in CI, 405a682 |
 | Scan chains | every chain shifts, and unloads its reset values | 4 of 4 in the partition (2,006 flops), 16 of 16 through the partitions in the top (10,685 flops), each register cleared by reset except those listed in `scripts/scan_shift/registers_without_reset.txt` | `make scan-shift-partition` and `make scan-shift-top`, 9e18da7 |
 | Unknown outputs after reset | none | none in 2,096 checks | `make four-state` in CI, 405a682 |
-| Stricter antenna probe | ratio at most 220 where the probe flags | worst 202.8 at both levels (739.4 at the top before) | `scripts/antenna_probe.sh` on the partition GDS of the release run of 38dad66 (2 gates over 200); top GDS of 9e18da7 (runs/top_fifth_pass.rst) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; the same with `--release` on the clean-checkout rebuild | `signoff run signoff/fsc_partition.toml --record`, 0c7d83a; `--release`, 38dad66 (runs/release.rst) |
-| Sign-off, top | SIGNOFF PASS | **not met**: SIGNOFF FAIL, 29 checks pass and electrical fails on the two slew pins, which `signoff/pending` lists | `signoff run signoff/fsc_top.toml --record`, 1674ab0 |
+| Stricter antenna probe | ratio at most 220 where the probe flags | worst 202.8 at both levels, 6 gates over 200 at each | `scripts/antenna_probe.sh` on both GDS files of the release run of 570f97e (runs/top_seventh_pass.rst) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, at 0c7d83a, and the same with `--release` on the clean-checkout rebuild of 38dad66; the rebuild of 570f97e failed electrical on two SRAM input slews (0.387 ns against 0.38 ns, fast corner) | `signoff run signoff/fsc_partition.toml --record`, 0c7d83a; `--release`, 38dad66 (runs/release.rst); release run of 570f97e (runs/top_seventh_pass.rst) |
+| Sign-off, top | SIGNOFF PASS | **not met**: at 1674ab0 electrical failed on two slew pins; at 570f97e clocks failed on one register's clock slew (162.35 ps against 150 ps, typical) and levels on the partition's verdict | `signoff run signoff/fsc_top.toml --record`, 1674ab0; release run of 570f97e |
 
 ## Status
 
-The partition is signed off. Each ECO round now buffers every SRAM output
-loaded over 56 fF, and the partition of 0c7d83a passes sign-off
-(runs/partition_sram_outputs.rst). A clean checkout of 38dad66 rebuilt the
-same layout with `make signoff`, and `signoff run --release` passed on it
-(runs/release.rst).
+The layout of commit 0c7d83a is the last partition at SIGNOFF PASS, and a
+clean checkout of 38dad66 rebuilt it and passed `signoff run --release`
+(runs/release.rst). The top is not signed off, and there is no release 1.0.
 
-The top is not signed off, and there is no release 1.0. On the partition's
-new views the top of 1674ab0 passed 29 checks and failed on two slew pins
-at 2.511 ns against 2.507 ns, and its VDD drop was 1.16% because the strip's
-two outermost VDD rails had no via to the straps. Both were fixed (69a223e,
-38dad66), but in the release run of 38dad66 the top's first ECO round left
-the shot cycle counter's path at -0.413 ns after its new route, and the
-second round's setup repair stopped on RSZ-0074. A change to the ECO's pin
-check (5a7e74e) did not cure it, and its cause is open
-(runs/top_sixth_pass.rst).
+The release run of 570f97e (runs/top_seventh_pass.rst) built both levels
+from a clean checkout. Its top ECO, which now buffers weak drivers of heavy
+nets near the setup limit and sizes the rest, ended at +0.225 ns setup and
++0.078 ns hold where the previous run had stopped, and its VDD drop fell to
+0.149%. Flat timing passed at every corner and mode (slow-corner hold
++0.225 ns, against -0.026 ns at 1674ab0), because the top now repairs its
+core-clock inputs' hold 0.25 ns past the budget. Sign-off failed at both
+levels on one miss each, both after an ECO round's route of every net: two
+program-bank `A_DIN[52]` pins at 0.387 ns against the SRAM tables' 0.38 ns
+(fast corner) in the partition, and one register's clock slew at 162 ps
+against 150 ps (typical) in the top. Commit 4596c88 gives each ECO round a
+margin for both, and its release run was started from a clean checkout.
+Its results are not yet recorded here.
 The RTL is frozen at commit 740bfe8: it has not changed since.
 
 Closed: the specification and interface, the reference model, the RTL of both
@@ -124,24 +128,32 @@ misses while every unchanged net keeps its global-route guides
 - gives the cross-domain, reset-bound and port-group slacks of the top's
   sign-off layout (`make integration-figures`), and runs them, the latency
   runs and the hand-off within `make signoff`.
+- buffers, in the top's ECO, each weak driver of more than 100 fF on a path
+  within 0.3 ns of the setup limit, and repairs the top's setup by sizing
+  and pin swaps;
+- repairs the top's core-clock input hold 0.25 ns past the budget, for the
+  flat hierarchy's earlier mean register arrival;
+- buffers, in the partition's ECO, each SRAM input whose slew is over nine
+  tenths of its SRAM tables' range, and keeps 15% of the clock slew limit in
+  the top's clock-slew edit.
 
 Open:
 
-- The top: the second ECO round's stop on RSZ-0074 and the first round's
-  loss of 0.4 ns on the shot cycle counter's path in its new route, then the
-  top's sign-off, and then `make signoff` from a clean checkout and
-  `signoff run --release` at both levels, the hand-off views, the rebanking
-  figures on the released netlists, and the v1.0 tag.
-- `make flat-timing` on the sign-off outputs of 1674ab0 (top) and 0c7d83a
-  (partition) fails hold at the slow corner by 0.026 ns (TNS -0.529 ns) on
-  the readout inputs `rdo_qubit_i` into their capture registers. Flat, the
-  input budgets count from the register nearest the mean of all the block's
-  `clk` registers, partitions included, whose clocks arrive 0.16 to 0.60 ns
-  before the top's. The top's own sign-off reads +0.228 ns on the same
-  paths, against +0.808 ns on the layout of 9e18da7, because its tree put
-  the readout capture registers later against the mean. Not fixed.
-- The partition's ECO rounds have no slew margin. Its worst slew is 2.464
-  ns against 2.507 ns and its worst load 293 fF against 300 fF.
+- Sign-off of both levels on one layout, then `make signoff` from a clean
+  checkout and `signoff run --release` at both levels, the hand-off views,
+  the rebanking figures on the released netlists, the integration notes'
+  figures, and the v1.0 tag. The release run of 4596c88 is under way.
+- The top's ECO cannot keep the wires of the nets that it does not touch:
+  the detailed router stops on DRT-1010 on its own wires at port and
+  partition pins, so each round routes every net again. repair_timing
+  cannot buffer on the routed top (RSZ-0075, RSZ-0074), so the top sizes
+  only, after buffering weak drivers of heavy nets itself.
+- The partitions' registers are clocked 0.17 to 0.64 ns before the top's
+  own at the slow corner. The top's input hold is repaired 0.25 ns past its
+  budget to cover this when timed flat; the tree itself was not changed.
+- The partition's ECO rounds keep no margin on the cells' slew and load
+  limits, only on the SRAMs' own limits. Its worst slew was 2.464 ns against
+  2.507 ns and its worst load 293 fF against 300 fF at 0c7d83a.
 - The integration notes (doc/integration.rst) give the figures of the
   layouts of c82e04b and 9e18da7, and three groups from the release run of
   d6f1320. They have not been brought to the current layouts.
