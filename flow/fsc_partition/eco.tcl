@@ -8,4 +8,14 @@ source [file join $::env(FLOW_DIR) fsc_partition setup.tcl]
 # against 0.5952 ns.
 set ::eco_sram_input_slews {fast 0.342 slow 0.536}
 
+# Repair slew and load to nine tenths of the cells' limits
+# In the release run of 4596c88, stopped after the partition, the flow's
+# extraction after the second round's route read the instruction register's
+# clock-gate SCE pin at 2.648 ns against 2.507 ns and load_data[17] at
+# 302.9 fF against 300 fF, where the round had found no pin over a limit
+# before its route. The top keeps 5% on slew; the partition, whose rounds
+# moved these two by more, keeps 10% on both.
+set ::eco_max_transition 2.25
+set ::eco_max_capacitance 0.27
+
 source [file join $::env(FLOW_DIR) lib eco.tcl]

@@ -388,6 +388,10 @@ if {[info exists ::eco_max_transition]} {
   set_max_transition $::eco_max_transition [current_design]
   puts "eco: slew repaired to $::eco_max_transition ns"
 }
+if {[info exists ::eco_max_capacitance]} {
+  set_max_capacitance $::eco_max_capacitance [current_design]
+  puts "eco: load repaired to $::eco_max_capacitance pF"
+}
 
 # repair_design is left out: on the partition's routed database it counted
 # up to 17 loads on the bank address drivers, where sign-off counts at most
