@@ -232,3 +232,34 @@ Fixes, commit 4596c88:
   limit, 0.159 ns at the slow corner. On this run's second-round database
   that limit flags 8 pins on 3 nets, where 0.188 ns flags 1.
 - The pending list is empty.
+
+Release run of 4596c88, stopped
+-------------------------------
+
+``make signoff`` in a clean clone of commit 4596c88 took the partition to
+its GDS. Its first ECO round buffered seven SRAM inputs, whose slews after
+the route stage ran up to 0.705 ns at the slow corner and 0.479 ns at the
+fast one, and its second round found none over:
+
+.. code-block:: text
+
+  eco: 7 of 1178 SRAM input pins over their slew limits
+  flow: eco slow-corner setup WNS 0.056 ns, TNS 0.000 ns; fast-corner hold WNS 0.043 ns
+  eco: 0 of 1178 SRAM input pins over their slew limits
+  eco: 0 pins over their slew or capacitance limits, upsized 0 and buffered 0 of their 0 drivers
+  flow: eco2 slow-corner setup WNS 0.050 ns, TNS 0.000 ns; fast-corner hold WNS 0.060 ns
+
+On the second round's database, with the flow's extraction, every SRAM
+input was within 0.342 ns (fast) and 0.536 ns (slow), and the worst SRAM
+output load was 54.0 fF, but two cell pins were over their limits after the
+round's route:
+
+.. code-block:: text
+
+  u_fetch.u_ir_gate.u_gate/SCE            2.5074    2.6480   -0.1406 (VIOLATED)
+  load_data[17]$_DFF_P_/Q                 0.3000    0.3029   -0.0029 (VIOLATED)
+
+The run was stopped in the top's clock stage, before any sign-off. The
+partition's ECO rounds now repair slew to 2.25 ns and load to 270 fF, nine
+tenths of the cells' limits (commit c8f0501); on this database those limits
+flag 39 pins, 95% flags 27.
