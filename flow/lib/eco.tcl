@@ -91,8 +91,9 @@ proc eco_upsize_electrical {} {
       incr upsized
     } else {
       # A driver that is already the strongest of its kind gets a buffer
-      # beside it for its whole net
-      set inst [[ord::get_db_block] findInst $name]
+      # beside it for its whole net. The cell is found through the timer,
+      # since the database keeps escaped names such as load_data\[17\].
+      set inst [sta::sta_to_db_inst $cell]
       set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
       set micron [[ord::get_db_block] getDbUnitsPerMicron]
       set box [$inst getBBox]
