@@ -1,6 +1,28 @@
 Release runs from a clean checkout
 ==================================
 
+Commits 570f97e to 16fb37a
+--------------------------
+
+Four release runs followed, each ``make signoff`` in a clean clone with
+``build`` linked to an empty folder, on 8 threads. Their verdicts, causes
+and fixes are in ``top_seventh_pass.rst``.
+
+========= =============================================================================
+Commit    Outcome
+========= =============================================================================
+570f97e   Both levels built and signed off; each sign-off failed on one miss (two SRAM
+          input slews in the partition, one register clock slew in the top). Flat
+          timing, both floorplan checks, both scan shift checks, the four-state and
+          withdrawn-shape checks passed. The integration figures, latency runs and
+          hand-off did not run, since they need the top's sign-off.
+4596c88   Stopped by hand in the top's clock stage, after the partition's second ECO
+          round left two cell pins over their limits in the flow's extraction.
+c8f0501   Stopped in the partition's second ECO round on a database lookup of an
+          escaped register name.
+16fb37a   Under way at the time of writing.
+========= =============================================================================
+
 Commit 38dad66
 --------------
 

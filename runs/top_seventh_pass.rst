@@ -263,3 +263,26 @@ The run was stopped in the top's clock stage, before any sign-off. The
 partition's ECO rounds now repair slew to 2.25 ns and load to 270 fF, nine
 tenths of the cells' limits (commit c8f0501); on this database those limits
 flag 39 pins, 95% flags 27.
+
+Release run of c8f0501, stopped
+-------------------------------
+
+With the partition's new limits, its first ECO round upsized 34 and
+buffered 5 of 39 drivers and read +0.343 ns setup and -0.017 ns hold after
+its route. The second round then stopped in its slew repair:
+
+.. code-block:: text
+
+  eco: buffered the output of load_slew7724 (sg13g2_buf_16)
+  Error: eco.tcl, 21 invalid command name "NULL"
+
+The next driver to buffer was ``load_data[17]$_DFF_P_``, already the
+strongest ``sdfrbpq``, and the repair looked it up in the database by the
+timer's name, which the database keeps as ``load_data\[17\]$_DFF_P_``. The
+lookup now goes through the timer (commit 16fb37a). On that run's
+first-round database the repair then buffered eight drivers, three of them
+``load_data`` registers, and upsized four.
+
+An ECO round that buffers a driver that is already an ``sg13g2_buf_16``
+puts an ``sg13g2_buf_8`` beside it, which takes the net's wire but drives
+it more weakly. This rule stands as it was and is listed as a weakness.
