@@ -89,8 +89,12 @@ levels on one miss each, both after an ECO round's route of every net: two
 program-bank `A_DIN[52]` pins at 0.387 ns against the SRAM tables' 0.38 ns
 (fast corner) in the partition, and one register's clock slew at 162 ps
 against 150 ps (typical) in the top. Commit 4596c88 gives each ECO round a
-margin for both, and its release run was started from a clean checkout.
-Its results are not yet recorded here.
+margin for both. Its release run showed two more partition pins over their
+limits after the last ECO route, so the partition's rounds now repair slew
+and load to nine tenths of the cells' limits (c8f0501), and a database
+lookup that this stopped on was fixed (16fb37a). The release run of 16fb37a
+from a clean checkout is under way; see runs/release.rst for the runs of
+today.
 The RTL is frozen at commit 740bfe8: it has not changed since.
 
 Closed: the specification and interface, the reference model, the RTL of both
@@ -134,7 +138,8 @@ misses while every unchanged net keeps its global-route guides
 - repairs the top's core-clock input hold 0.25 ns past the budget, for the
   flat hierarchy's earlier mean register arrival;
 - buffers, in the partition's ECO, each SRAM input whose slew is over nine
-  tenths of its SRAM tables' range, and keeps 15% of the clock slew limit in
+  tenths of its SRAM tables' range, repairs the partition's slew and load to
+  nine tenths of the cells' limits, and keeps 15% of the clock slew limit in
   the top's clock-slew edit.
 
 Open:
@@ -142,7 +147,7 @@ Open:
 - Sign-off of both levels on one layout, then `make signoff` from a clean
   checkout and `signoff run --release` at both levels, the hand-off views,
   the rebanking figures on the released netlists, the integration notes'
-  figures, and the v1.0 tag. The release run of 4596c88 is under way.
+  figures, and the v1.0 tag. The release run of 16fb37a is under way.
 - The top's ECO cannot keep the wires of the nets that it does not touch:
   the detailed router stops on DRT-1010 on its own wires at port and
   partition pins, so each round routes every net again. repair_timing
@@ -151,9 +156,11 @@ Open:
 - The partitions' registers are clocked 0.17 to 0.64 ns before the top's
   own at the slow corner. The top's input hold is repaired 0.25 ns past its
   budget to cover this when timed flat; the tree itself was not changed.
-- The partition's ECO rounds keep no margin on the cells' slew and load
-  limits, only on the SRAMs' own limits. Its worst slew was 2.464 ns against
-  2.507 ns and its worst load 293 fF against 300 fF at 0c7d83a.
+- Each ECO round routes every net again after its repairs, and moved single
+  pins by up to 6% in slew and load after the round had judged them, so the
+  rounds repair to margins (partition 90%, top 95% of the cells' limits).
+  A driver that is already an `sg13g2_buf_16` gets an `sg13g2_buf_8` beside
+  it when its net is over a limit, which drives the wire more weakly.
 - The integration notes (doc/integration.rst) give the figures of the
   layouts of c82e04b and 9e18da7, and three groups from the release run of
   d6f1320. They have not been brought to the current layouts.
