@@ -45,6 +45,13 @@ proc eco_upsize_electrical {} {
     if {$pin eq ""} {
       error "eco: no pin $pin_name in the design"
     }
+    # Leave the clock trees to their own repair: a buffer beside a clock
+    # buffer moved the partition's SRAM clocks against their data registers
+    # and broke hold at the SRAMs' data pins by up to 0.153 ns.
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
     incr pins
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set driver_name [get_full_name [get_cells -of_objects $driver]]
