@@ -1,10 +1,10 @@
 Release runs from a clean checkout
 ==================================
 
-Commits 570f97e to 16fb37a
+Commits 570f97e to cfe514e
 --------------------------
 
-Four release runs followed, each ``make signoff`` in a clean clone with
+Five release runs followed, each ``make signoff`` in a clean clone with
 ``build`` linked to an empty folder, on 8 threads. Their verdicts, causes
 and fixes are in ``top_seventh_pass.rst``.
 
@@ -20,7 +20,10 @@ Commit    Outcome
           round left two cell pins over their limits in the flow's extraction.
 c8f0501   Stopped in the partition's second ECO round on a database lookup of an
           escaped register name.
-16fb37a   Under way at the time of writing.
+16fb37a   Stopped by hand in the top's global route, after a sign-off run of its
+          partition alone failed hold at the SRAM data pins, where the ECO had buffered
+          a clock buffer's output.
+cfe514e   Under way at the time of writing.
 ========= =============================================================================
 
 Commit 38dad66

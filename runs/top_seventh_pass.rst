@@ -286,3 +286,30 @@ first-round database the repair then buffered eight drivers, three of them
 An ECO round that buffers a driver that is already an ``sg13g2_buf_16``
 puts an ``sg13g2_buf_8`` beside it, which takes the net's wire but drives
 it more weakly. This rule stands as it was and is listed as a weakness.
+
+Release run of 16fb37a, stopped
+-------------------------------
+
+The partition's ECO rounds ran to the end with the new limits (first round
++0.343 ns setup, 58 pins over the tightened limits, 34 drivers upsized and
+5 buffered). A sign-off run of the partition alone, started on the run's
+partition GDS in a folder of its own
+(``signoff run signoff/fsc_partition.toml -j 8 --out
+build/signoff_partition_early``), passed every check but slack:
+
+.. code-block:: text
+
+  PASS  electrical   19 of 19 items passed, 79 s
+  FAIL  slack        36 of 42 items passed, 79 s
+        fail hold/func/slow_1p08V_125C: -0.15296 ns (at least 0), load_data[18]$_DFF_P_/Q to u_frame.u_frame_low.u_sram/A_DIN[18]; 3 of 4292 endpoints miss, by 0.2847 ns in all
+        fail hold/func/fast_1p32V_m40C: -0.09892 ns (at least 0), load_data[39]$_DFF_P_/Q to u_fetch.u_bank1.u_sram/A_DIN[39]; 5 of 4292 endpoints miss, by 0.3383 ns in all
+
+The first round had buffered the output of ``clkbuf_1_0_1_clk``, a clock
+buffer whose net was over the 270 fF repair limit, with an ``sg13g2_buf_8``
+(``eco_slew_buffer_142037830``). That buffer sits on the path to the
+request clock gate that clocks the ``load_data`` registers and also on the
+SRAMs' clock path, and the failing path's launch and capture clocks differ
+by 0.43 ns at the SRAM. The slew and load repair now leaves clock nets alone
+(commit cfe514e); on this run's routed database it then flags no clock
+driver. The run was stopped in the top's global route, and the release run
+of cfe514e was started from a clean checkout.

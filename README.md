@@ -92,9 +92,12 @@ against 150 ps (typical) in the top. Commit 4596c88 gives each ECO round a
 margin for both. Its release run showed two more partition pins over their
 limits after the last ECO route, so the partition's rounds now repair slew
 and load to nine tenths of the cells' limits (c8f0501), and a database
-lookup that this stopped on was fixed (16fb37a). The release run of 16fb37a
-from a clean checkout is under way; see runs/release.rst for the runs of
-today.
+lookup that this stopped on was fixed (16fb37a). In the run of 16fb37a the
+partition then passed every check but hold: the new load limit had put a
+buffer beside a clock buffer, and five SRAM data pins missed hold by up to
+0.153 ns. The repair now leaves clock nets alone (cfe514e), and the release
+run of cfe514e from a clean checkout is under way; runs/release.rst lists
+the runs of today.
 The RTL is frozen at commit 740bfe8: it has not changed since.
 
 Closed: the specification and interface, the reference model, the RTL of both
@@ -147,7 +150,7 @@ Open:
 - Sign-off of both levels on one layout, then `make signoff` from a clean
   checkout and `signoff run --release` at both levels, the hand-off views,
   the rebanking figures on the released netlists, the integration notes'
-  figures, and the v1.0 tag. The release run of 16fb37a is under way.
+  figures, and the v1.0 tag. The release run of cfe514e is under way.
 - The top's ECO cannot keep the wires of the nets that it does not touch:
   the detailed router stops on DRT-1010 on its own wires at port and
   partition pins, so each round routes every net again. repair_timing
