@@ -23,7 +23,9 @@ c8f0501   Stopped in the partition's second ECO round on a database lookup of an
 16fb37a   Stopped by hand in the top's global route, after a sign-off run of its
           partition alone failed hold at the SRAM data pins, where the ECO had buffered
           a clock buffer's output.
-cfe514e   Under way at the time of writing.
+cfe514e   The partition's second ECO round left hold at -0.090 ns (``load_data`` to the SRAM
+          data pins), and a sign-off run of the partition alone failed slack on it; the
+          run went on into the top, on those views.
 ========= =============================================================================
 
 Commit 38dad66

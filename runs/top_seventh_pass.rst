@@ -313,3 +313,36 @@ by 0.43 ns at the SRAM. The slew and load repair now leaves clock nets alone
 (commit cfe514e); on this run's routed database it then flags no clock
 driver. The run was stopped in the top's global route, and the release run
 of cfe514e was started from a clean checkout.
+
+Release run of cfe514e
+----------------------
+
+The partition's first ECO round flagged no clock driver (57 pins over the
+tightened limits, 34 drivers upsized and 4 buffered). Its second round
+flagged 14 pins and buffered 10 drivers, among them ``load_data``
+registers, and after its route the flow read hold at -0.090 ns:
+
+.. code-block:: text
+
+  flow: eco slow-corner setup WNS 0.372 ns, TNS 0.000 ns; fast-corner hold WNS -0.021 ns
+  eco: 14 pins over their slew or capacitance limits, upsized 4 and buffered 10 of their 14 drivers
+  flow: eco2 slow-corner setup WNS 0.309 ns, TNS 0.000 ns; fast-corner hold WNS -0.090 ns
+
+A sign-off run of that partition alone, in a folder of its own, passed
+every check but slack:
+
+.. code-block:: text
+
+  PASS  electrical   19 of 19 items passed, 79 s
+  FAIL  slack        36 of 42 items passed, 79 s
+        fail hold/func/fast_1p32V_m40C: -0.089986 ns (at least 0), load_data[40]$_DFF_P_/Q to u_fetch.u_bank0.u_sram/A_DIN[40]; 4 of 4292 endpoints miss, by 0.1838 ns in all
+        fail hold/func/slow_1p08V_125C: -0.062375 ns (at least 0), load_data[40]$_DFF_P_/Q to u_fetch.u_bank0.u_sram/A_DIN[40]; 2 of 4292 endpoints miss, by 0.08867 ns in all
+
+The SRAMs ask 0.79 ns of hold at their data pins, and the ``load_data``
+registers drive them over long, heavily loaded nets. A buffer that the
+second round's load repair puts beside such a register shortens the path,
+and the round's hold repair judges the new net before it has a route. Not
+fixed: the next step is to keep the load repair off the ``load_data`` to
+SRAM paths in the last round, or to repair their hold with a margin that
+covers the route, and to check the second round's hold on its routed
+database before the round ends.

@@ -95,9 +95,11 @@ and load to nine tenths of the cells' limits (c8f0501), and a database
 lookup that this stopped on was fixed (16fb37a). In the run of 16fb37a the
 partition then passed every check but hold: the new load limit had put a
 buffer beside a clock buffer, and five SRAM data pins missed hold by up to
-0.153 ns. The repair now leaves clock nets alone (cfe514e), and the release
-run of cfe514e from a clean checkout is under way; runs/release.rst lists
-the runs of today.
+0.153 ns. The repair now leaves clock nets alone (cfe514e). In the release
+run of cfe514e the partition's second round buffered ten drivers, among them
+registers that drive the SRAM data pins, and a sign-off run of that
+partition failed hold there by 0.090 ns (fast corner); every other check
+passed. runs/release.rst lists the runs of today.
 The RTL is frozen at commit 740bfe8: it has not changed since.
 
 Closed: the specification and interface, the reference model, the RTL of both
@@ -150,7 +152,8 @@ Open:
 - Sign-off of both levels on one layout, then `make signoff` from a clean
   checkout and `signoff run --release` at both levels, the hand-off views,
   the rebanking figures on the released netlists, the integration notes'
-  figures, and the v1.0 tag. The release run of cfe514e is under way.
+  figures, and the v1.0 tag. The partition's hold at the SRAM data pins
+  after its last ECO route comes first (runs/top_seventh_pass.rst).
 - The top's ECO cannot keep the wires of the nets that it does not touch:
   the detailed router stops on DRT-1010 on its own wires at port and
   partition pins, so each round routes every net again. repair_timing
