@@ -18,4 +18,15 @@ set ::eco_sram_input_slews {fast 0.342 slow 0.536}
 set ::eco_max_transition 2.25
 set ::eco_max_capacitance 0.27
 
+# Time each net that the round touches on a placement estimate
+# In the release run of cfe514e the second round's own buffers left the timer
+# on stale loads. A trial of that round's edits on the first round's routed
+# database, with the touched nets estimated, read the hold at the program
+# banks' A_DIN[39] and A_DIN[40] at -0.066 and -0.058 ns before the hold
+# repair, where the stale reading was +0.061 ns, and the repair mended them
+# with 9 delay cells. The top keeps the extracted
+# parasitics, since its rounds repair setup by sizing alone and its release
+# run of 570f97e passed setup and hold.
+set ::eco_estimate_touched_nets 1
+
 source [file join $::env(FLOW_DIR) lib eco.tcl]

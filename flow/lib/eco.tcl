@@ -361,6 +361,19 @@ proc eco_tighten_input_holds {clock margin} {
 # Time a routed database on its extracted parasitics
 if {$routed} {
   route_extract $stage
+  # Estimate each net that an edit or a repair touches, where the level asks
+  # With the extracted parasitics alone, a driver whose net a new buffer
+  # splits keeps its routed load in the timer until the next extraction. In
+  # the release run of cfe514e the partition's second round buffered the
+  # load_data[40] register's 0.24 pF net, judged its hold to the program
+  # bank's A_DIN[40] at +0.061 ns, and read -0.090 ns once routed. With the
+  # parasitics marked as placement estimates, the timer estimates each
+  # touched net again from its pins' places, and the other nets keep their
+  # extracted parasitics.
+  if {[info exists ::eco_estimate_touched_nets] && $::eco_estimate_touched_nets} {
+    est::set_parasitics_src placement
+    puts "eco: nets that the round touches are estimated from placement"
+  }
 } else {
   estimate_parasitics -placement
 }
