@@ -1,18 +1,18 @@
 name,figure,value
 fsc_partition,bench_ff_latency_cycles,10
 fsc_partition,bench_mgates_per_s,480.02
-fsc_partition,cell_area_um2,252799
+fsc_partition,cell_area_um2,253827
 fsc_partition,core_area_um2,1.45678e+06
 fsc_partition,die_area_um2,1.50906e+06
 fsc_partition,excepted_endpoints,0
 fsc_partition,exceptions,4
-fsc_partition,hold_slack_ns,0.051362
+fsc_partition,hold_slack_ns,0.025023
 fsc_partition,period_ns,8.333
-fsc_partition,power_mw,8.26305
-fsc_partition,setup_slack_ns,0.031678
+fsc_partition,power_mw,8.25542
+fsc_partition,setup_slack_ns,0.214599
 fsc_partition,synth_cells,9309
 fsc_partition,timed_endpoints,11986
-fsc_partition,wire_length_um,1.19173e+06
+fsc_partition,wire_length_um,1.17156e+06
 fsc_top,bench_ff_latency_cycles,10
 fsc_top,bench_mgates_per_s,480.02
 fsc_top,cell_area_um2,393258
