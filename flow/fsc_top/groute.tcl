@@ -134,6 +134,14 @@ foreach inst [$block getInsts] {
 }
 puts "route: [dict size $chained] rebuffer cells in chains removed"
 if {[dict size $chained] > 0} {
+  # Remove them on placement-estimated parasitics for the changed nets
+  # On global-route parasitics, buffer removal opens an incremental global
+  # route, and in the release run of 51a3b4d the merge of a removed buffer's
+  # nets crashed inside it (signal 11 in GlobalRouter::removeNet, with 53
+  # cells in chains). The nets that the removal and the repairs after it
+  # change are estimated from placement; the rest keep their global-route
+  # parasitics until the second global route.
+  est::set_parasitics_src placement
   remove_buffers {*}[dict keys $chained]
   repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp -skip_buffering
 }
