@@ -134,15 +134,48 @@ foreach inst [$block getInsts] {
 }
 puts "route: [dict size $chained] rebuffer cells in chains removed"
 if {[dict size $chained] > 0} {
-  # Remove them on placement-estimated parasitics for the changed nets
-  # On global-route parasitics, buffer removal opens an incremental global
-  # route, and in the release run of 51a3b4d the merge of a removed buffer's
-  # nets crashed inside it (signal 11 in GlobalRouter::removeNet, with 53
-  # cells in chains). The nets that the removal and the repairs after it
-  # change are estimated from placement; the rest keep their global-route
-  # parasitics until the second global route.
-  est::set_parasitics_src placement
-  remove_buffers {*}[dict keys $chained]
+  # Bypass them by hand inside an incremental global route
+  # remove_buffers merges each buffer's nets, and in the release run of
+  # 51a3b4d the destruction of a merged net crashed the incremental global
+  # route that it opens (signal 11 in GlobalRouter::removeNet, with 53 cells
+  # in chains). On placement parasitics instead it left 853 hold misses to
+  # the repair and the second global route overflowed. Here each buffer's
+  # loads move to its input net and the buffer is deleted, so that no net is
+  # destroyed while the global router holds routes; the incremental route
+  # routes the changed nets again, and the route stage deletes the emptied
+  # nets.
+  global_route -start_incremental
+  foreach name [dict keys $chained] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "route: no rebuffer cell $name in the database"
+    }
+    set input_net NULL
+    set output_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {$input_net eq "NULL" || $output_net eq "NULL"} {
+      error "route: rebuffer cell $name has no input or output net"
+    }
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    foreach port [$output_net getBTerms] {
+      $port disconnect
+      $port connect $input_net
+    }
+    odb::dbInst_destroy $inst
+  }
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp -skip_buffering
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
