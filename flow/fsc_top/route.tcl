@@ -35,6 +35,9 @@ puts "route: detailed route left [drt::detailed_route_num_drvs] violations"
 for {set round 1} {$round <= [flow_env ROUTE_ANTENNA_ROUNDS] && [route_antenna_nets route] > 0} {incr round} {
   repair_antennas [flow_env ANTENNA_CELL] -iterations 5 -ratio_margin 10
   check_placement -verbose
+  if {[flow_env ROUTE_ALLOW_OVERFLOW] == 1} {
+    route_clear_congested_guides
+  }
   detailed_route -output_drc [file join $stage_dir drc_antenna_$round.rpt] \
     -droute_end_iter [flow_env ROUTE_END_ITER] -verbose 1
   puts "route: antenna round $round left [drt::detailed_route_num_drvs] violations"

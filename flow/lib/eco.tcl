@@ -305,33 +305,6 @@ proc eco_join_guides {net} {
   }
 }
 
-# Mark every guide uncongested, as a full global route with congestion
-# allowed does
-# A block whose global route passes overflow needs its ECO's incremental
-# route to pass it too, where it stopped on GRT-0116. With -allow_congestion
-# the incremental route still marks the guides congested, and the detailed
-# router then refuses them (DRT-0352). Antenna repair's own incremental route
-# marks them again.
-proc eco_clear_congested_guides {} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    set guides [$net getGuides]
-    if {[lsearch -exact [lmap guide $guides {$guide isCongested}] 1] < 0} {
-      continue
-    }
-    foreach guide $guides {
-      set box [$guide getBox]
-      set rect [odb::Rect]
-      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      set layers [list [$guide getLayer] [$guide getViaLayer]]
-      odb::dbGuide_destroy $guide
-      odb::dbGuide_create $net {*}$layers $rect 0
-      incr cleared
-    }
-  }
-  puts "eco: $cleared congested guides marked uncongested"
-}
-
 # Move the least input delay of one clock's inputs earlier by a margin
 # OpenSTA can't replace or remove an input delay that has a reference pin, so
 # each such delay is set again from the constraints as written, with the
@@ -609,7 +582,7 @@ if {$routed} {
   }
   if {[flow_env ROUTE_ALLOW_OVERFLOW] == 1} {
     global_route -end_incremental -allow_congestion
-    eco_clear_congested_guides
+    route_clear_congested_guides
   } else {
     global_route -end_incremental
   }
@@ -651,7 +624,7 @@ if {$routed} {
     repair_antennas [flow_env ANTENNA_CELL] -iterations 5 -ratio_margin 10
     check_placement -verbose
     if {[flow_env ROUTE_ALLOW_OVERFLOW] == 1} {
-      eco_clear_congested_guides
+      route_clear_congested_guides
     }
     detailed_route -output_drc [file join $stage_dir drc_antenna_$round.rpt] \
       -droute_end_iter [flow_env ROUTE_END_ITER] -verbose 1

@@ -82,3 +82,30 @@ proc route_antenna_nets {stage} {
   puts "route: $stage antenna violations on $nets nets"
   return $nets
 }
+
+# Mark every guide uncongested, as a full global route with congestion
+# allowed does
+# A block whose global route passes overflow needs its ECO's incremental
+# route and its antenna repair to pass it too, where it stopped on GRT-0116.
+# With -allow_congestion the incremental route still marks the guides
+# congested, and the detailed router then refuses them (DRT-0352). Antenna
+# repair's own incremental route marks them again.
+proc route_clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    if {[lsearch -exact [lmap guide $guides {$guide isCongested}] 1] < 0} {
+      continue
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      set layers [list [$guide getLayer] [$guide getViaLayer]]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net {*}$layers $rect 0
+      incr cleared
+    }
+  }
+  puts "route: $cleared congested guides marked uncongested"
+}
