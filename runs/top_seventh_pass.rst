@@ -346,3 +346,75 @@ fixed: the next step is to keep the load repair off the ``load_data`` to
 SRAM paths in the last round, or to repair their hold with a margin that
 covers the route, and to check the second round's hold on its routed
 database before the round ends.
+
+Touched nets estimated in the partition's rounds (51a3b4d)
+----------------------------------------------------------
+
+A buffer that ``insert_buffer`` puts beside a driver leaves the driver's
+reduced load in the timer as extracted: a trial of the cfe514e run's second
+round on its first-round database (an OpenROAD session of its own) read
+``load_data[40]`` at the lower program bank's ``A_DIN[40]`` at +0.061 ns
+after the round's edits, the stale figure that the round had judged, and at
+-0.058 ns once the edited nets were estimated again from their pins'
+places. With ``est::set_parasitics_src placement`` set before the edits,
+each net that an edit or a repair touches is estimated again, and the other
+nets keep their extracted parasitics. In the trial the hold repair then
+mended 11 endpoints with 9 delay cells. The partition's rounds now do this
+(``::eco_estimate_touched_nets``); the top's rounds, which repair setup by
+sizing alone and passed setup and hold in the release run of 570f97e, keep
+the extracted parasitics.
+
+Release run of 51a3b4d
+----------------------
+
+The partition's first round judged the hold at +0.080 ns and read
+-0.102 ns after its route, again at ``A_DIN[40]``. This time the cause was
+the route itself: the round upsized the ``load_data[40]`` register to
+``sg13g2_sdfrbpq_2``, and its net, 0.237 pF at the fast corner as the route
+stage had laid it (521 um across its pins), came out at 0.093 pF when the
+round routed every net again. A session of its own that repeated the round
+up to its route read the path at +0.114 ns; routed, the data arrived
+0.18 ns earlier (1.136 ns against 1.313 ns) and the path read -0.102 ns. The second round, on that routed database, read the miss
+with its real parasitics and mended it:
+
+.. code-block:: text
+
+  flow: eco slow-corner setup WNS 0.359 ns, TNS 0.000 ns; fast-corner hold WNS -0.102 ns
+  eco: after repair, hold WNS 0.060 ns fast, 0.183 ns slow, in both modes
+  flow: eco2 slow-corner setup WNS 0.215 ns, TNS 0.000 ns; fast-corner hold WNS 0.025 ns
+
+A sign-off run of that partition with ``--release`` passed every check but
+record: its setup slack of +0.2146 ns lay 0.183 ns from the recorded
++0.032 ns, past the record check's 2% of the period (0.167 ns). A run with
+``--record`` on the same build passed every other check (SIGNOFF PASS,
+28 checks) and wrote the figures that commit fad16e3 carries. A partition
+rebuilt from the same commit in a second folder gave the same figures
+(setup +0.2146 ns, hold +0.025023 ns).
+
+The top's global-route stage then crashed: setup repair on the global routes
+had strung 53 rebuffer cells in chains, and their removal by
+``remove_buffers``, on global-route parasitics, opened an incremental global
+route in which the destruction of a merged net ended on signal 11 in
+``GlobalRouter::removeNet``. Two fixes were tried on that run's clock-stage
+database, each as the whole global-route stage:
+
+- Removal on placement parasitics (commit d7d2688) ran without the crash,
+  but the hold repair after it met 853 endpoints (39 in the run of
+  570f97e), and the second global route overflowed by 45.
+- Bypassing each chained cell by hand (commit d08e43e: its loads move to its
+  input net, the cell is deleted, and no net is destroyed while the global
+  router holds routes, inside an incremental global route) also ran
+  through, and the hold repair again met 854 endpoints, so the count does
+  not come from the removal. The second global route overflowed by 30, in
+  one gcell column at x = 2,484 to 2,498 um beside the generator port array,
+  one or two tracks over capacity on Metal3 and Metal5. The route stage
+  deletes the emptied nets.
+
+The hold misses come from the clock tree: this run's clock stage gave the
+``clk`` registers arrivals from 3.236 to 4.458 ns at the slow corner, where
+570f97e's spread from 3.424 to 4.279 ns, and the hold repair added about
+1,000 buffers; the worst miss before it was -0.322 ns at the scan input of
+``shot_cycles[5]`` (fast corner, both modes timed). The top's global routing now
+goes on past overflow as the partition's does, and the detailed router has
+to clear it (commit 6bde37c). The release runs of fad16e3, d7d2688 and
+d08e43e were stopped in their partitions' stages once each cause was seen.
