@@ -111,73 +111,18 @@ puts [format "route: before repair, slow-corner setup WNS %.3f ns; fast-corner h
 repair_design
 repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp
 
-# Take out chains of rebuffer cells and repair again without buffering
-# Setup repair can string dozens of rebuffer cells along one path and then
-# fail on it. On the shot cycle counter it strung 72, and the path missed by
-# 1.60 ns once they were legalized.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
-        dict set chained [$inst getName] 1
-      }
-    }
-  }
-}
-puts "route: [dict size $chained] rebuffer cells in chains removed"
-if {[dict size $chained] > 0} {
-  # Bypass them by hand inside an incremental global route
-  # remove_buffers merges each buffer's nets, and in the release run of
-  # 51a3b4d the destruction of a merged net crashed the incremental global
-  # route that it opens (signal 11 in GlobalRouter::removeNet, with 53 cells
-  # in chains). On placement parasitics instead it left 853 hold misses to
-  # the repair and the second global route overflowed. Here each buffer's
-  # loads move to its input net and the buffer is deleted, so that no net is
-  # destroyed while the global router holds routes; the incremental route
-  # routes the changed nets again, and the route stage deletes the emptied
-  # nets.
-  global_route -start_incremental
-  foreach name [dict keys $chained] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "route: no rebuffer cell $name in the database"
-    }
-    set input_net NULL
-    set output_net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input_net [$iterm getNet]
-      } elseif {[$iterm isOutputSignal]} {
-        set output_net [$iterm getNet]
-      }
-    }
-    if {$input_net eq "NULL" || $output_net eq "NULL"} {
-      error "route: rebuffer cell $name has no input or output net"
-    }
-    foreach load [$output_net getITerms] {
-      if {[$load getInst] ne $inst} {
-        $load disconnect
-        $load connect $input_net
-      }
-    }
-    foreach port [$output_net getBTerms] {
-      $port disconnect
-      $port connect $input_net
-    }
-    odb::dbInst_destroy $inst
-  }
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp -skip_buffering
-}
+# Repair setup again by sizing alone
+# The stage used to take out chains of rebuffer cells here, since setup
+# repair had once strung 72 on the shot cycle counter, which missed by
+# 1.60 ns once they were legalized. In the release build of 51a3b4d their
+# removal by remove_buffers crashed inside the incremental global route that
+# it opens (signal 11 in GlobalRouter::removeNet, 53 chained cells), and
+# bypassing them by hand left weak gates on nets of up to 0.46 pF: the stage
+# ended at -7.514 ns. With the chains kept it ended at -2.491 ns on the same
+# clock-stage database, and the chains stay.
+set rebuffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] rebuffer*]]
+puts "route: $rebuffers rebuffer cells kept"
+repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp -skip_buffering
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin [flow_env ROUTE_HOLD_MARGIN]
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -4,22 +4,10 @@ source [file join $::env(FLOW_DIR) lib route.tcl]
 flow_open_stage groute
 set stage_dir [file join [flow_env BLOCK_BUILD_DIR] route]
 
-# Delete the nets that the global-route stage emptied
-# That stage bypasses chained rebuffer cells without destroying their output
-# nets, since the destruction crashed its incremental global route.
-set block [ord::get_db_block]
-set emptied 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    incr emptied
-  }
-}
-puts "route: $emptied emptied nets deleted"
-
 # Route the clock ports' own nets at default width
 # The tree gives every clock net a wide rule, but each clock port sits one
 # track from its neighbours, where the wide wire breaks Metal2 spacing.
+set block [ord::get_db_block]
 foreach port {clk ctl_clk} {
   [[$block findBTerm $port] getNet] setNonDefaultRule NULL
 }
