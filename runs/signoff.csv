@@ -15,16 +15,16 @@ fsc_partition,timed_endpoints,11986
 fsc_partition,wire_length_um,1.17156e+06
 fsc_top,bench_ff_latency_cycles,10
 fsc_top,bench_mgates_per_s,480.02
-fsc_top,cell_area_um2,393258
+fsc_top,cell_area_um2,417051
 fsc_top,core_area_um2,7.43142e+06
 fsc_top,die_area_um2,7.54846e+06
-fsc_top,excepted_endpoints,5342
+fsc_top,excepted_endpoints,5344
 fsc_top,exceptions,12
-fsc_top,hold_slack_ns,0.072945
+fsc_top,hold_slack_ns,0.069288
 fsc_top,max_delays_ns,64.999
 fsc_top,period_ns,8.333
-fsc_top,power_mw,45.1324
-fsc_top,setup_slack_ns,0.16306
+fsc_top,power_mw,45.2841
+fsc_top,setup_slack_ns,0.17951
 fsc_top,synth_cells,18494
-fsc_top,timed_endpoints,22650
-fsc_top,wire_length_um,3.85185e+06
+fsc_top,timed_endpoints,22651
+fsc_top,wire_length_um,4.09437e+06
