@@ -11,16 +11,12 @@ interface*), and the structure and budgets in the specification
 (*Zippeite-FSC specification*). These notes give what you need to place,
 clock, reset, power, test and time the block in your chip.
 
-The layouts described here are the partition's of commit c82e04b and the
-top's of commit 9e18da7. Each figure names the run that gave it. Most come
-from the top's finished database, its clock stage log and the sign-off runs
-of both levels on these layouts. A few figures that need a run of their own
-have not been made again on these layouts and still come from the release
-run, that is ``make signoff`` in a clean checkout of commit d6f1320
-(``runs/release.rst``), whose layouts were 2,533.44 x 2,865.24 um (top) and
-1,236.48 x 1,168.02 um (partition). Those figures say so beside them. Figures
-that depend on the layout (outline, pin positions, insertion delays, slacks,
-IR drop and chain lengths) change with the layout.
+The layouts described here are those of release 1.0, made by the release
+run of commit 7b1f8c4, that is ``make signoff`` in a clean checkout
+(``runs/release.rst``). Each figure names the step of that run that gave it:
+the top's finished database and clock stage log, the sign-off runs of both
+levels, ``make integration-figures``, ``make flat-timing``, the scan shift
+checks and ``make handoff``.
 
 Outline and pins
 ----------------
@@ -33,8 +29,9 @@ south row, which is mirrored about the x axis. The strip runs from
 y = 1,205.82 to 1,712.34 um, and the channel between the partition columns
 from x = 1,273.44 to 1,313.28 um. All signal pins lie on the strip's two ends
 or in the mouths of that channel. The table gives the pins of the top's
-finished database of 9e18da7 (``build/fsc_top/finish/fsc_top.odb``), which
-the LEF written by ``make handoff`` repeats. Spans are given between pin
+finished database (``build/fsc_top/finish/fsc_top.odb``), which the LEF
+written by ``make handoff`` repeats. The floorplan and pin placement have
+not changed since commit 9e18da7. Spans are given between pin
 centres.
 
 ======= ==================================== ============================= ======================== =====================================================
@@ -83,27 +80,24 @@ between them is already inside the slacks below.
 =============================================== =========== =========== ==============================================
 Figure                                          Slow corner Fast corner Run
 =============================================== =========== =========== ==============================================
-``clk`` mean insertion delay at the tree        3.581 ns    1.748 ns    top clock stage log of 9e18da7
+``clk`` mean insertion delay at the tree        3.824 ns    1.868 ns    top clock stage log
                                                                         (``build/fsc_top/clock/clock.log``)
-``ctl_clk`` mean insertion delay at the tree    3.594 ns    1.657 ns    same
-``ctl_clk`` less ``clk`` at the tree            +0.013 ns   -0.090 ns   same
-``clk`` mean register arrival, routed           3.519 ns    1.521 ns    top sign-off run of 9e18da7
-``ctl_clk`` mean register arrival, routed       3.473 ns    1.484 ns    same
-hold slack from ``clk`` to ``ctl_clk``          0.423 ns    0.135 ns    release run of d6f1320, not made again: OpenSTA
-                                                                        on that run's sign-off netlist and SPEF,
-                                                                        ``constraints/fsc_top_func.sdc``
-hold slack from ``ctl_clk`` to ``clk``          0.519 ns    0.170 ns    same
-``clk`` pin capacitance                         0.1678 pF   0.1436 pF   Liberty views of ``make handoff`` on the
-                                                                        layouts of c82e04b and 9e18da7 (estimates,
-                                                                        see Views)
-``ctl_clk`` pin capacitance                     0.0295 pF   0.0244 pF   same
+``ctl_clk`` mean insertion delay at the tree    3.860 ns    1.773 ns    same
+``ctl_clk`` less ``clk`` at the tree            +0.036 ns   -0.095 ns   same
+``clk`` mean register arrival, routed           3.797 ns    1.646 ns    top sign-off run
+``ctl_clk`` mean register arrival, routed       3.794 ns    1.632 ns    same
+hold slack from ``clk`` to ``ctl_clk``          0.355 ns    0.101 ns    ``make integration-figures``
+                                                                        (``build/integration/figures.txt``)
+hold slack from ``ctl_clk`` to ``clk``          0.299 ns    0.093 ns    same
+``clk`` pin capacitance                         0.1853 pF   0.1573 pF   Liberty views of ``make handoff``
+                                                                        (estimates, see Views)
+``ctl_clk`` pin capacitance                     0.0317 pF   0.0262 pF   same
 =============================================== =========== =========== ==============================================
 
 The hold slack from ``clk`` to ``ctl_clk`` is the most that ``ctl_clk`` may
 lag ``clk`` at the pins, and the hold slack from ``ctl_clk`` to ``clk`` the
-most that it may lead. Both are the same in the shift mode. These two slacks
-are of the release run's layout of 6e3ed60 and have not been measured on the
-layout of 9e18da7. Keep the offset between the two pins well inside the
+most that it may lead. Both are the same in the shift mode. Keep the offset
+between the two pins well inside the
 fast-corner figures, and time the paths between the domains at chip level
 with both clocks propagated from their common source.
 
@@ -148,9 +142,9 @@ Reset asserted alone        Effect
 
 The functional constraints bound the wire from each reset pin to its first
 synchronizer stage by one period of its clock (8.333 and 16.666 ns) and skip
-its hold. The sign-off of the release run of d6f1320 left 3.63 ns
-(``rst_n``) and 12.01 ns (``ctl_rst_n``) on these bounds at the slow corner,
-and they have not been measured again on the layout of 9e18da7. With ``test_mode`` high
+its hold. ``make integration-figures`` left 3.560 ns (``rst_n``) and
+12.139 ns (``ctl_rst_n``) on these bounds at the slow corner. With
+``test_mode`` high
 both resets bypass their synchronizers and act from the pin. The shift
 constraints bound them by one shift period (40 ns), so your tester must move
 them only between shift cycles.
@@ -175,29 +169,28 @@ constraint files). Inputs are driven by ``sg13g2_buf_4`` and outputs load
 20 fF in both modes. Setup uncertainty is 3% of the period (0.25 ns on
 ``clk``, 0.50 ns on ``ctl_clk``), hold uncertainty 50 ps, and cells and wires
 carry 5% derates. The slacks are the worst over the group's inputs and
-outputs, from OpenSTA on the sign-off netlist and SPEF of the release run of
-d6f1320, which gave that run's worst sign-off slacks to within 4 ps. They have
-not been measured again on the layout of 9e18da7. For the outputs, the top
-sign-off run of 9e18da7 gives a worst setup slack of +1.751 ns (slow) and a
-worst hold slack of +0.102 ns (fast) over all groups.
+outputs, from ``make integration-figures``, which times the top's sign-off
+netlist and parasitics in OpenSTA with the partitions' timing views. For the
+outputs, the top's sign-off run gives a worst setup slack of +0.950 ns
+(slow) and a worst hold slack of +0.168 ns (fast) over all groups.
 
 ============================== =========== ============== ============== =========== ===========
 Ports, functional mode         Clock       Input delay,   Output delay,  Setup slack Hold slack
                                            min to max     min to max     slow        fast
 ============================== =========== ============== ============== =========== ===========
-``rdo_*``                      ``clk``     0.1 to 5.4 ns  0.0 to 5.4 ns  1.082 ns    0.199 ns
-``gen_*``                      ``clk``     0.1 to 3.75 ns 0.0 to 3.75 ns 0.236 ns    0.141 ns
-``shot_*``                     ``clk``     0.1 to 3.3 ns  0.0 to 3.3 ns  2.019 ns    0.255 ns
-``s_axi_*``                    ``ctl_clk`` 0.1 to 8.3 ns  0.0 to 8.3 ns  3.244 ns    0.098 ns
-``scan_*``, ``test_mode``      ``clk``     0.1 to 4.0 ns  0.0 to 4.0 ns  0.881 ns    0.412 ns
+``rdo_*``                      ``clk``     0.1 to 5.4 ns  0.0 to 5.4 ns  0.857 ns    0.307 ns
+``gen_*``                      ``clk``     0.1 to 3.75 ns 0.0 to 3.75 ns 0.180 ns    0.279 ns
+``shot_*``                     ``clk``     0.1 to 3.3 ns  0.0 to 3.3 ns  3.015 ns    0.390 ns
+``s_axi_*``                    ``ctl_clk`` 0.1 to 8.3 ns  0.0 to 8.3 ns  3.416 ns    0.128 ns
+``scan_*``, ``test_mode``      ``clk``     0.1 to 4.0 ns  0.0 to 4.0 ns  0.950 ns    0.338 ns
 ============================== =========== ============== ============== =========== ===========
 
 In the functional mode ``scan_en`` and ``test_mode`` must be low, and the
 constraints hold them there by case analysis. In the shift mode both clocks
 run at 40 ns with 1.2 ns setup uncertainty, ``scan_en`` and ``test_mode`` are
 high, and each port has an external delay of 0.1 to 20.0 ns (inputs) or 0.0
-to 20.0 ns (outputs) on its functional clock. The top sign-off run of
-9e18da7 gave +14.010 ns setup (slow) and +0.073 ns hold (fast) in that mode. The sign-off
+to 20.0 ns (outputs) on its functional clock. The top's sign-off run gave
++14.350 ns setup (slow) and +0.069 ns hold (fast) in that mode. The sign-off
 configuration lists the same budgets as ``[[timing.port]]`` entries in
 ``signoff/fsc_top.limits.toml`` and ``signoff/fsc_top.toml``.
 
@@ -212,8 +205,8 @@ of 2.2 um TopMetal1 straps every 120 um carry the supplies down to the Metal1
 rails of the strip, and one pair runs the length of the channel in its middle.
 Where the TopMetal2 straps cross a partition they join its TopMetal1 supply
 pins (21 per net), and each partition carries a grid of its own on Metal1,
-Metal5 and TopMetal1. These figures are read from the top's finished database
-of 9e18da7 and the partition's LEF of c82e04b.
+Metal5 and TopMetal1. These figures are read from the top's finished
+database and the partition's sign-off run.
 
 TopMetal2 is the kit's top layer, so you join the straps at the die's west
 and east edges with straps of your grid on the same pitch and offsets. Each
@@ -228,21 +221,19 @@ partitions and 1.5% at the top, because the drops of the two levels add.
 ===================================================== ======== ================ ================ ========================
 Level                                                 Limit    VDD              VSS              Run
 ===================================================== ======== ================ ================ ========================
-partition, from its TopMetal1 pins                    1.5%     0.07% (0.87 mV)  0.13% (1.57 mV)  partition sign-off run of
-                                                                                                 c82e04b
-top, from the TopMetal2 straps                        1.5%     0.43% (5.16 mV)  0.17% (2.04 mV)  top sign-off run of
-                                                                                                 9e18da7
-both levels                                           3%       0.50%            0.30%
+partition, from its TopMetal1 pins                    1.5%     0.07% (0.86 mV)  0.13% (1.57 mV)  partition sign-off run
+top, from the TopMetal2 straps                        1.5%     0.12% (1.39 mV)  0.13% (1.59 mV)  top sign-off run
+both levels                                           3%       0.19%            0.26%
 ===================================================== ======== ================ ================ ========================
 
-The analysis takes 45.13 mW for the block (8.26 mW in each partition) from the
+The analysis takes 45.28 mW for the block (8.26 mW in each partition) from the
 bench's workload, without glitch power, and holds each strap at the ideal
 supply over its whole length. Your grid must therefore feed the straps
-without adding more than the 1.07% that VDD leaves of the 1.5% top share, or
+without adding more than the 1.37% that VSS leaves of the 1.5% top share, or
 the rest must come out of your budget. As an estimate, a strap of
 2,587 x 10 um has 3.8 ohm end to end at the 0.0145 ohm per square that
 sign-off uses, and fed from both ends with 0.65 mA spread evenly along it
-(45.13 mW at 1.2 V over 58 straps), its middle drops by about 0.3 mV (0.03%).
+(45.28 mW at 1.2 V over 58 straps), its middle drops by about 0.3 mV (0.03%).
 
 Scan
 ----
@@ -256,15 +247,14 @@ partition *k* div 4 and then through a share of the top's flip-flops to
 ============================================ ============================================= ======================================
 Figure                                       Value                                         Run
 ============================================ ============================================= ======================================
-chains                                       16                                            ``make scan-shift-top`` on the layout
-                                                                                           of 9e18da7
+chains                                       16                                            ``make scan-shift-top`` in the release
+                                                                                           run
 flip-flops per chain                         667 to 669 (501 or 502 in the partition, 166  same, with the split taken from the
                                              or 167 in the top)                            flip-flop counts below
 flip-flops in all                            10,685 (4 x 2,006 in the partitions, 2,661 in same, and ``make
-                                             the top)                                      scan-shift-partition`` on the layout
-                                                                                           of c82e04b
-lockup latches                               one ``sg13g2_dllrq_1`` in chains 2 and 10,    ``make scan-shift-top`` and the
-                                             where ``clk`` flip-flops pass to ``ctl_clk``  finished netlist of 9e18da7
+                                             the top)                                      scan-shift-partition``
+lockup latches                               one ``sg13g2_dllrq_1`` in chains 2 and 10,    the finished netlist
+                                             where ``clk`` flip-flops pass to ``ctl_clk``
                                              flip-flops
 shift period                                 40 ns on both clock pins                      ``constraints/fsc_top_shift.sdc``
 shift cycles to fill the longest chain       669, that is 26.8 us                          derived from the chain lengths
@@ -279,9 +269,8 @@ Views
 -----
 
 ``make handoff`` collects both levels' views from the finished databases and
-the sign-off runs into ``build/handoff/`` and fails on a missing one. Run on
-the finished databases of c82e04b and 9e18da7, it wrote all 30 files and
-passed. Check a copy with ``sha256sum -c SHA256SUMS`` in that folder.
+the sign-off runs into ``build/handoff/`` and fails on a missing one. In the
+release run it wrote all 30 files and passed. Check a copy with ``sha256sum -c SHA256SUMS`` in that folder.
 
 ======================================= ==================================================================
 File under ``build/handoff/``           Content
@@ -328,7 +317,8 @@ The top's timing views time the top's own wires on the extracted parasitics
 of its finished database (``flow/fsc_top/abstract.tcl``), as the partition's
 do. They model each partition by its own timing view, so they are estimates.
 The views of the release run of d6f1320 were written from placement
-estimates and differed from extracted ones by up to 0.70 ns. Use these views
+estimates and differed from extracted ones by up to 0.70 ns; views have been
+written from extracted parasitics since. Use these views
 to place and plan the chip, and sign it off flat, as ``make flat-timing`` does
 for the block (``scripts/flat_timing.tcl``).
 
@@ -339,16 +329,16 @@ for the block (``scripts/flat_timing.tcl``).
    ``fsc_partition_<corner>.spef`` under each of ``u_part0`` to ``u_part3``
    with ``read_spef -path``.
 
-``make flat-timing`` on the sign-off outputs of c82e04b (partition) and
-9e18da7 (top) gave the following worst slacks.
+``make flat-timing`` on both levels' sign-off outputs in the release run
+gave the following worst slacks.
 
 ====== ================ ============ ===========
 Mode   Corner           Setup        Hold
 ====== ================ ============ ===========
-func   slow_1p08V_125C  +0.040 ns    +0.239 ns
-func   fast_1p32V_m40C  +2.062 ns    +0.066 ns
-shift  slow_1p08V_125C  +14.010 ns   +0.239 ns
-shift  fast_1p32V_m40C  +17.108 ns   +0.066 ns
+func   slow_1p08V_125C  +0.209 ns    +0.194 ns
+func   fast_1p32V_m40C  +2.007 ns    +0.025 ns
+shift  slow_1p08V_125C  +14.350 ns   +0.194 ns
+shift  fast_1p32V_m40C  +17.154 ns   +0.025 ns
 ====== ================ ============ ===========
 
 The sign-off's slow and fast parasitics take the nominal extraction's
@@ -363,10 +353,9 @@ Note these points when you load the views:
   installed. Load ``<level>_<mode>_resolved.sdc`` instead. It names as each
   port budget's reference pin the register that ``at_mean_arrival`` picks on
   the finished layout, and needs no ``sdc.tcl``.
-- The top GDS of the release run of d6f1320 held the shapes of 61 standard
-  and via cells twice. The stream-out merges cells of the same name
-  (``scripts/stream_gds.py``), and the top GDS of 9e18da7 defines each of its
-  347 cells once.
+- The stream-out merges cells of the same name (``scripts/stream_gds.py``),
+  so the top GDS defines each standard and via cell once, and the sign-off's
+  DRC and LVS compare it with the database cell by cell.
 - The LEF carries no antenna figures, so check antenna on your chip's GDS with
   the block in it.
 - Neither level's sign-off checked metal density, so check fill and density
@@ -378,14 +367,9 @@ Note these points when you load the views:
 Open items
 ----------
 
-The open items are listed in the README's Status section. Two bear on these
-notes. The partition's SRAM output that drove 64.87 fF is now buffered, and
-the partition of 0c7d83a passes sign-off with its worst SRAM load at
-54.0 fF, but the top has not yet been signed off on that partition's views,
-so the figures here are still those of the layouts named above. Flat timing
-on the sign-off outputs of 1674ab0 (top) and 0c7d83a (partition) missed hold
-at the slow corner by 0.026 ns on the readout inputs, because the input
-budgets, counted from the mean arrival of every ``clk`` register of the block,
-partitions included, fall earlier than the top's own registers suggest.
-On that layout the readout inputs need 0.026 ns more hold at the pins than
-their budget in Port budgets gives.
+The open items are listed in the README's Status section. Three bear on
+these notes. The top's port skew is 0.449 ns against its 0.5 ns limit, with
+the generator port registers clocked earliest. Each ECO round routes every
+net again, so a later change to either level moves its slacks by more than
+the round judges. The partition's hold at the SRAM data pins ends at
++0.025 ns at the fast corner.

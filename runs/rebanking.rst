@@ -19,17 +19,16 @@ conditioned descriptor on ``gen_*``. The requirement is 10 cycles at most. A
 waiting ``MEAS`` sample counts the cycles from its result to the ``MEAS``
 descriptor, and the testbench fails any that is not exactly 9.
 
-Both columns come from one run of the latency target in ``tests/latency.mk``,
-on the RTL at commit 92806ce (no local change under ``rtl``, ``tb`` or
-``tests/cases``) and on the final netlists of the release run of commit
-d6f1320 (release.rst):
+Both columns come from the ``latency`` step of the release run of release
+1.0 (commit 7b1f8c4, release.rst), which runs the latency target of
+``tests/latency.mk`` on the released RTL (frozen at commit 740bfe8, with no
+local change under ``rtl``, ``tb`` or ``tests/cases``) and on the final
+netlists that the run's sign-off exported:
 
 .. code-block:: text
 
-  make -f tests/latency.mk latency LATENCY_DIR=/var/cache/zippeite-fsc/build_latency \
-    LATENCY_PLATFORM=/var/cache/zippeite-fsc/release_build/platform/ihp-sg13g2 \
-    LATENCY_TOP_NETLIST=/var/cache/zippeite-fsc/release_build/signoff_top/full/layout/final.v \
-    LATENCY_PARTITION_NETLIST=/var/cache/zippeite-fsc/release_build/signoff_partition/full/layout/final.v
+  make latency LATENCY_TOP_NETLIST=build/signoff_top/full/layout/final.v \
+    LATENCY_PARTITION_NETLIST=build/signoff_partition/full/layout/final.v
 
 The target builds the testbench with Verilator once on the RTL and once on
 the netlists, and runs the cases ``feedforward``, ``branch``, ``measure`` and
@@ -44,7 +43,7 @@ the cut line, on the lost ``ff_latency_cycles`` figure and on the lost
 verdict.
 
 =============================================== ======== ================ ================
-Case                                            Samples  RTL, 92806ce     Gate level
+Case                                            Samples  Released RTL     Gate level
 =============================================== ======== ================ ================
 feedforward, branch taken                       322      10 in every case 10 in every case
 feedforward, branch untaken                     317      9 in every case  9 in every case
@@ -54,7 +53,8 @@ sustained workload, 4,400-cycle window          17,600   480.02 M gates/s 480.02
 
 The samples are the latency lines of all four runs (feedforward 35 taken and
 37 untaken, branch 269, 261 and 768 ``MEAS``, measure 18, 19 and 772), and
-the counts are the same at both levels. The earlier figures of commit
+the counts are the same at both levels. They are the same as on the
+netlists of the release run of d6f1320. The earlier figures of commit
 2374c0d pooled all twelve runs of the sign-off bench, so their sample counts
 were larger, at the same cycle counts. Apart from Verilator's closing
 summary, the gate-level logs match the RTL logs line for line:
@@ -79,9 +79,9 @@ workload run crosses the PC wrap from 1023 to 0 with no bubble, placing four
 gates in every cycle of its window.
 
 The gate-level build reads the netlists that the sign-off command exported
-from the release run's finished databases, ``fsc_top`` (26,712 instances)
-and ``fsc_partition`` (15,026 instances, under all four partition instances
-of the top). They are that run's ``finish`` netlists without the filler
+from the release run's finished databases, ``fsc_top`` (28,128 instances,
+the four partitions among them) and ``fsc_partition`` (14,458 instances, its
+four SRAMs among them, under all four partition instances of the top). They are that run's ``finish`` netlists without the filler
 cells. The standard cells are modelled from the kit's typical Liberty
 without delays, as in the scan shift check, and both SRAMs by the kit's
 behavioural Verilog. The gate-level figures therefore show the netlists'
@@ -89,9 +89,10 @@ function and not their timing, which the next section covers, and in both
 columns the program read takes the kit model's single cycle. The netlists'
 reset synchronizers start at random values, so the testbench releases both
 resets for eight cycles before it asserts them, which drives an edge onto
-every reset pin. No output is checked before the reset has acted. A second
-pass of the gate-level build with ``+verilator+seed+2`` gave the same
-figures. Every case was observed at gate level.
+every reset pin. No output is checked before the reset has acted. On the
+netlists of d6f1320 a second pass of the gate-level build with
+``+verilator+seed+2`` gave the same figures; it was not repeated on the
+release netlists. Every case was observed at gate level.
 
 Timing of the rebanked paths
 ----------------------------
@@ -104,3 +105,7 @@ registered result, both 256-to-1 condition selects and the next-PC mux to
 both banks' address and enable pins in one cycle. It is the partition's worst
 path after placement, at -0.022 ns before the clock tree and +0.015 ns after
 it (partition_placement.rst).
+In the layout of release 1.0 the partition's worst setup path runs from the
+instruction register (``instruction[43]``) to the lower program bank's
+``A_MEN``, at +0.215 ns, and its worst hold path ends at a frame bank's data
+pin, at +0.025 ns (the release run's partition sign-off).

@@ -1,6 +1,151 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.0 (commit 7b1f8c4)
+------------------------------
+
+``make signoff`` ran in a clone of commit bf81652 with ``build`` linked to an
+empty folder, on 8 threads. It rebuilt the kit's run-time copy and both
+levels from synthesis to GDS. While the top was in its ECO rounds, and
+before any step of the run had read it, the clone was moved on to commit
+7b1f8c4, which changes only ``runs/signoff.csv``: it carries the top's
+figures recorded on a build of the same flow in a folder of its own (the
+record check compares each run with this file, and the top's cell area had
+moved 6% from the figures of 9e18da7). No build stage reads that file, and
+no stage ran again. The run then signed off both levels, ran the project's
+own checks, the integration figures, the latency runs on the final netlists
+and the hand-off. It took 126 minutes and passed every step
+(``build/release/summary.txt``; minutes from each step's log):
+
+.. code-block:: text
+
+  kit                    PASS     0 min
+  partition-gds          PASS    19 min
+  partition-views        PASS     0 min
+  top-gds                PASS    73 min
+  signoff-partition      PASS     8 min
+  signoff-top            PASS    17 min
+  check-withdrawn        PASS     0 min
+  check-floorplan        PASS     0 min
+  check-floorplan-top    PASS     0 min
+  scan-shift-partition   PASS     0 min
+  scan-shift-top         PASS     0 min
+  four-state             PASS     0 min
+  flat-timing            PASS     2 min
+  integration-figures    PASS     0 min
+  latency                PASS     2 min
+  handoff                PASS     1 min
+  signoff: PASS, every step passed
+
+Both sign-off runs in it ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+  SIGNOFF PASS fsc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check has nothing to compare in a clone, whose folder has no
+locked limits beside it.
+
+``signoff run signoff/NAME.toml --release`` then ran at both levels on the
+same build, each in a folder of its own:
+
+.. code-block:: text
+
+  fsc_partition --release: SIGNOFF PASS fsc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  fsc_top --release:       SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The partition's run with ``--release`` was started as soon as the partition's
+GDS had passed, while the clone was still at bf81652, whose
+``runs/signoff.csv`` holds the same partition figures. A first run of the top
+with ``--release``, started as soon as the top's GDS had passed, failed five
+checks, power, IR, DRC, LVS and levels, because it found no
+``build/signoff_partition/full/report.json``: the partition's sign-off step
+of ``make signoff`` had not yet written it. Run again after that step, it
+passed, as above.
+
+In the release run's DRC, sign-off leaves out the kit's extra rules for a
+design of over 10,000 cells, and it checks no metal density at either level.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` wrote these 30 files under ``build/handoff/`` from the
+release run's finished databases and sign-off runs, and
+``build/handoff/SHA256SUMS`` holds their checksums (the first 16 digits
+here):
+
+.. code-block:: text
+
+  f195059c17eb4714 fsc_partition/fsc_partition.gds
+  884bdf3e1b0ae049 fsc_partition/fsc_partition.lef
+  a432fc1cf1cda3d1 fsc_partition/fsc_partition.v
+  06ab3778ea6e64a1 fsc_partition/fsc_partition_fast.lib
+  97d2b925e5ac07dd fsc_partition/fsc_partition_fast_1p32V_m40C.spef
+  bd428d9926c4b806 fsc_partition/fsc_partition_func.sdc
+  18809d485f0a6487 fsc_partition/fsc_partition_func_resolved.sdc
+  cc607986fc12d072 fsc_partition/fsc_partition_shift.sdc
+  5fdf6b0edc648955 fsc_partition/fsc_partition_shift_resolved.sdc
+  40ecd592d7ea43e8 fsc_partition/fsc_partition_slow.lib
+  c72f29b4d2dc1cbb fsc_partition/fsc_partition_slow_1p08V_125C.spef
+  8ab6026c70a48357 fsc_partition/fsc_partition_typ.lib
+  944d1cf5adbdaccd fsc_partition/fsc_partition_typ_1p20V_25C.spef
+  ba9394669ba0a1e4 fsc_top/fsc_top.gds
+  a92c383ae34f39c6 fsc_top/fsc_top.lef
+  6d5d172885937727 fsc_top/fsc_top.v
+  a10d965a66a40f72 fsc_top/fsc_top_fast.lib
+  8ef2038138a732fd fsc_top/fsc_top_fast_1p32V_m40C.spef
+  f6fae800dd223f90 fsc_top/fsc_top_func.sdc
+  539f22763f744d87 fsc_top/fsc_top_func_resolved.sdc
+  6679d95a33a89fb3 fsc_top/fsc_top_shift.sdc
+  93c877319a601f37 fsc_top/fsc_top_shift_resolved.sdc
+  e8c989f92c9f56d4 fsc_top/fsc_top_slow.lib
+  398cd0ea9cb224cc fsc_top/fsc_top_slow_1p08V_125C.spef
+  315024b09e134e87 fsc_top/fsc_top_typ.lib
+  137e42265be2d14f fsc_top/fsc_top_typ_1p20V_25C.spef
+  c7dd50e30942130c kit/MANIFEST
+  f01fbc1caac57b39 kit/kit_setup.sh
+  d65e3bff9c3989bf kit/platform_inputs.sha256
+  8a7239d98bc74efa kit/withdrawn_shapes.txt
+
+Every view was made by the release run of 7b1f8c4 above. The netlists and
+parasitics are the sign-off runs' exports; the LEF and Liberty files were
+written from the finished databases, one corner in each session. Each
+partition Liberty view rests on the kit's own SRAM model of its corner
+(slow and typical at the cells' corners, fast at -55 C against the cells'
+-40 C) and on the partition's extracted wires. Each top Liberty view is an
+estimate at every corner, because it models the partitions by their views.
+A build of the same flow in a folder of its own gave the same top netlist
+checksum but other GDS checksums at both levels, so a rebuild's GDS files
+need not match these.
+
+Figures of this run are in the README's targets table,
+``doc/integration.rst`` and ``rebanking.rst``. Each README figure was
+compared with the run's reports; they agree.
+
+
+Commits 51a3b4d to bf81652
+--------------------------
+
+Each run was ``make signoff`` in a clean clone with ``build`` linked to an
+empty folder, on 8 threads. Causes and fixes are in ``top_seventh_pass.rst``.
+
+========= =============================================================================
+Commit    Outcome
+========= =============================================================================
+51a3b4d   The partition's sign-off with ``--release`` failed on record alone (setup
+          +0.2146 ns against the recorded +0.032 ns); every other check passed. The
+          top's global-route stage crashed in ``remove_buffers`` (signal 11).
+fad16e3   Carries the partition's figures recorded from the run of 51a3b4d. Stopped in
+          the partition's route once the top's crash was known.
+d7d2688   Stopped in the partition's route: the fix, removal on placement parasitics,
+          overflowed the top's second global route in a session of its own.
+d08e43e   Stopped in the partition's stages: the bypass by hand also overflowed.
+6bde37c   Stopped in the partition's stages: with the overflow allowed, the bypassed
+          chains left the top's global-route stage at -7.514 ns.
+bf81652   Release 1.0, moved on to 7b1f8c4 before its sign-off steps (above).
+========= =============================================================================
+
 Commits 570f97e to cfe514e
 --------------------------
 

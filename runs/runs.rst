@@ -38,6 +38,8 @@ top, load buffers (b)     570f97e  ECO round 2      +0.360   0.000    +0.075   0
 partition, pin shapes     570f97e  ECO round 2      +0.109   0.000    +0.050   0         0     --           `top_seventh_pass.rst`_
 partition, release run    570f97e  sign-off         +0.109   0.000    +0.050   0         0     252,773      `top_seventh_pass.rst`_
 top, release run          570f97e  sign-off         +0.225   0.000    +0.078   0         0     392,208      `top_seventh_pass.rst`_
+partition, release 1.0    7b1f8c4  sign-off         +0.215   0.000    +0.025   0         0     253,827      `release.rst`_
+top, release 1.0          7b1f8c4  sign-off         +0.180   0.000    +0.069   26        0     417,051      `release.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. (b) is the sixth pass's routed
@@ -84,3 +86,4 @@ failing test. CI runs the coverage check from commit 27ed34a on.
 .. _partition_sram_outputs.rst: partition_sram_outputs.rst
 .. _top_sixth_pass.rst: top_sixth_pass.rst
 .. _top_seventh_pass.rst: top_seventh_pass.rst
+.. _release.rst: release.rst

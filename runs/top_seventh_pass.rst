@@ -418,3 +418,64 @@ The hold misses come from the clock tree: this run's clock stage gave the
 goes on past overflow as the partition's does, and the detailed router has
 to clear it (commit 6bde37c). The release runs of fad16e3, d7d2688 and
 d08e43e were stopped in their partitions' stages once each cause was seen.
+
+Rebuffer chains kept (bf81652)
+------------------------------
+
+With the overflow allowed, the bypass of commit d08e43e ran the whole
+global-route stage on that clock-stage database, and the stage ended far
+short: the chained cells had driven long wires, and with them gone single
+``sg13g2_a21oi_1`` and ``sg13g2_nor3_2`` gates drove 0.27 and 0.46 pF. The
+same stage with the chains kept, and setup repaired once more by sizing
+alone, ended much nearer; both runs were OpenROAD sessions of their own on
+8 threads:
+
+.. code-block:: text
+
+  bypassed: route: after repair, slow-corner setup WNS -0.675 ns; fast-corner hold WNS 0.031 ns
+            flow: groute slow-corner setup WNS -7.514 ns, TNS -283.876 ns; fast-corner hold WNS -0.064 ns
+  kept:     route: after repair, slow-corner setup WNS -0.138 ns; fast-corner hold WNS 0.031 ns
+            flow: groute slow-corner setup WNS -2.491 ns, TNS -69.102 ns; fast-corner hold WNS 0.003 ns
+
+In both, the second global route read worse than the repair had judged,
+because the hold repair had added about 1,000 buffers. An analysis of the
+first global route's hold misses (fast corner, both modes timed) found 832
+endpoints, 787 of them the ``gen_desc_o`` output ports (worst -0.244 ns at
+``gen_desc_o[406]``) and 32 the ``s_axi_rdata`` ones: the generator port
+registers are clocked earlier against the output budget's reference
+register than in the run of 570f97e. Their hold buffers sit at the east
+edge, where the 26 to 45 of overflow lay.
+
+The kept-chain database then went on through the route stage and the first
+ECO round in a session of its own:
+
+.. code-block:: text
+
+  route: detailed route left 0 violations
+  flow: route slow-corner setup WNS -1.744 ns, TNS -18.390 ns; fast-corner hold WNS -0.075 ns
+  eco: after repair, slow-corner setup WNS 0.026 ns; fast-corner hold WNS 0.080 ns
+
+The global-route stage now keeps the chains (commit bf81652), and the
+release run of bf81652 was started from a clean checkout.
+
+Release run of bf81652
+----------------------
+
+The same top, built with the flow of bf81652 on the partition of the release
+build of 51a3b4d in a folder of its own, ended its second ECO round at
++0.100 ns setup and +0.049 ns hold, and its sign-off passed every check but
+record: its cell area (417,051 um2) and wire length (4.094 mm) lay 6% over
+the figures recorded for 9e18da7. A run with ``--record`` on that build
+passed (commit 7b1f8c4). The release run of bf81652 gave the same figures
+stage by stage:
+
+.. code-block:: text
+
+  route: groute global route overflow 26
+  flow: groute slow-corner setup WNS -2.491 ns, TNS -69.102 ns; fast-corner hold WNS 0.003 ns
+  flow: route slow-corner setup WNS -1.744 ns, TNS -18.390 ns; fast-corner hold WNS -0.075 ns
+  flow: eco slow-corner setup WNS -0.579 ns, TNS -7.269 ns; fast-corner hold WNS 0.062 ns
+  flow: eco2 slow-corner setup WNS 0.100 ns, TNS 0.000 ns; fast-corner hold WNS 0.049 ns
+
+Its clone was moved on to 7b1f8c4 before its sign-off steps, and it passed
+every step; ``release.rst`` records it as release 1.0.
