@@ -10,7 +10,7 @@ CHECKS_PLATFORM := build/platform/ihp-sg13g2
 CHECKS_STAGES := place clock groute route eco finish
 
 .PHONY: antenna-probe scan-shift-partition scan-shift-top scan-shift-selftest four-state four-state-selftest \
-        flat-timing flat-timing-selftest flat-timing-estimate
+        flat-timing flat-timing-selftest flat-timing-estimate clock-figures clock-figures-selftest
 
 # Scan shift settings
 # Chains are stitched in placement, so every later database holds them. The
@@ -218,6 +218,124 @@ flat-timing-selftest:
 	! $(call flat_timing_case,fast_clock) FLAT_TIMING_SDC_func=$(FLAT_TIMING_SELFTEST_DIR)/inputs/fast_clock.sdc
 	grep -q 'FAIL setup WNS -.*negative slack' $(call flat_timing_case_log,fast_clock)
 	@echo "flat-timing-selftest: PASS"
+
+# Clock figures settings
+# Each level alone and the flat hierarchy come from the sign-off runs, with
+# late arrivals at the slow corner and early ones at the fast corner.
+CLOCK_FIGURES_DIR ?= $(CHECKS_DIR)/clock_figures
+CLOCK_FIGURES_TOP_OUT ?= build/signoff_top/full
+CLOCK_FIGURES_PARTITION_OUT ?= build/signoff_partition/full
+CLOCK_FIGURES_TOP_NETLIST ?= $(CLOCK_FIGURES_TOP_OUT)/layout/final.v
+CLOCK_FIGURES_PARTITION_NETLIST ?= $(CLOCK_FIGURES_PARTITION_OUT)/layout/final.v
+CLOCK_FIGURES_TOP_PARASITICS ?= $(CLOCK_FIGURES_TOP_OUT)/parasitics
+CLOCK_FIGURES_PARTITION_PARASITICS ?= $(CLOCK_FIGURES_PARTITION_OUT)/parasitics
+CLOCK_FIGURES_TOP_REPORT ?= $(CLOCK_FIGURES_TOP_OUT)/report.json
+CLOCK_FIGURES_PARTITION_REPORT ?= $(CLOCK_FIGURES_PARTITION_OUT)/report.json
+CLOCK_FIGURES_VIEWS ?= build/fsc_top/partition
+CLOCK_FIGURES_SDC_partition ?= constraints/fsc_partition_func.sdc
+CLOCK_FIGURES_SDC_top ?= constraints/fsc_top_func.sdc
+CLOCK_FIGURES_LEVELS ?= partition top flat
+CLOCK_FIGURES_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+CLOCK_FIGURES_ARRIVAL_slow_1p08V_125C := arrival_max_rise
+CLOCK_FIGURES_ARRIVAL_fast_1p32V_m40C := arrival_min_rise
+CLOCK_FIGURES_VIEW_slow_1p08V_125C := slow
+CLOCK_FIGURES_VIEW_fast_1p32V_m40C := fast
+# Cell areas are taken from the slow Liberty, so cells are classed in that
+# corner's sessions only.
+CLOCK_FIGURES_AREA_CORNER := slow_1p08V_125C
+
+clock_figures_partition = CLOCK_FIGURES_DESIGN=fsc_partition CLOCK_FIGURES_LIBS="$(FLAT_TIMING_LIBS_$(1))" \
+  CLOCK_FIGURES_NETLISTS=$(CLOCK_FIGURES_PARTITION_NETLIST) CLOCK_FIGURES_SPEF=$(CLOCK_FIGURES_PARTITION_PARASITICS)/$(1).spef \
+  CLOCK_FIGURES_SDC=$(CLOCK_FIGURES_SDC_partition) CLOCK_FIGURES_REPORT=$(CLOCK_FIGURES_PARTITION_REPORT)
+clock_figures_top = CLOCK_FIGURES_DESIGN=fsc_top \
+  CLOCK_FIGURES_LIBS="$(CHECKS_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(CLOCK_FIGURES_VIEWS)/fsc_partition_$(CLOCK_FIGURES_VIEW_$(1)).lib" \
+  CLOCK_FIGURES_NETLISTS=$(CLOCK_FIGURES_TOP_NETLIST) CLOCK_FIGURES_SPEF=$(CLOCK_FIGURES_TOP_PARASITICS)/$(1).spef \
+  CLOCK_FIGURES_SDC=$(CLOCK_FIGURES_SDC_top) CLOCK_FIGURES_REPORT=$(CLOCK_FIGURES_TOP_REPORT)
+clock_figures_flat = CLOCK_FIGURES_DESIGN=fsc_top CLOCK_FIGURES_LIBS="$(FLAT_TIMING_LIBS_$(1))" \
+  CLOCK_FIGURES_NETLISTS="$(CLOCK_FIGURES_PARTITION_NETLIST) $(CLOCK_FIGURES_TOP_NETLIST)" \
+  CLOCK_FIGURES_SPEF=$(CLOCK_FIGURES_TOP_PARASITICS)/$(1).spef \
+  CLOCK_FIGURES_PARTITION_SPEF=$(CLOCK_FIGURES_PARTITION_PARASITICS)/$(1).spef \
+  CLOCK_FIGURES_SDC=$(CLOCK_FIGURES_SDC_top) CLOCK_FIGURES_PARTITIONS="$(FLAT_TIMING_PARTITIONS)"
+
+# One STA session for each level and corner, so that no two corners mix
+# A session passes only with its own PASS line and no warning in its log.
+clock_figures_file = $(CLOCK_FIGURES_DIR)/$(2).$(1)
+clock_figures_session = CLOCK_FIGURES_DIR=$(CLOCK_FIGURES_DIR) CLOCK_FIGURES_LEVEL=$(1) CLOCK_FIGURES_CORNER=$(2) \
+  CLOCK_FIGURES_ARRIVAL=$(CLOCK_FIGURES_ARRIVAL_$(2)) CLOCK_FIGURES_SRAMS="$(FLAT_TIMING_SRAMS)" \
+  $(if $(filter $(2),$(CLOCK_FIGURES_AREA_CORNER)),CLOCK_FIGURES_AREAS=1) $(call clock_figures_$(1),$(2)) \
+  timeout 3600 sta -no_init -no_splash -exit scripts/clock_figures.tcl 2>&1 \
+  | tee $(call clock_figures_file,$(1),$(2)).log | grep --line-buffered -E '^(clock_figures:|Error|Warning)' \
+  || failed=1; \
+  if grep -q -E '^(Error|Warning)' $(call clock_figures_file,$(1),$(2)).log \
+    && ! grep -q ' FAIL ' $(call clock_figures_file,$(1),$(2)).summary 2>/dev/null; then \
+    echo "$(2) $(1) FAIL warnings in $(call clock_figures_file,$(1),$(2)).log" > $(call clock_figures_file,$(1),$(2)).summary; fi; \
+  test -f $(call clock_figures_file,$(1),$(2)).summary \
+  || echo "$(2) $(1) FAIL no result, see $(call clock_figures_file,$(1),$(2)).log" > $(call clock_figures_file,$(1),$(2)).summary; \
+  grep -q '^$(2) $(1) PASS' $(call clock_figures_file,$(1),$(2)).summary || failed=1;
+
+# Gather a corner's sections into its table
+clock_figures_table = { \
+  echo "Clock figures at $(1), from $(CLOCK_FIGURES_TOP_OUT) and $(CLOCK_FIGURES_PARTITION_OUT)"; \
+  echo "make clock-figures at commit $$(git describe --always --dirty), partition views $(CLOCK_FIGURES_VIEWS)"; \
+  $(if $(filter $(1),$(CLOCK_FIGURES_AREA_CORNER)),,echo "Cells by class stand in the $(CLOCK_FIGURES_AREA_CORNER) table.";) \
+  for level in $(CLOCK_FIGURES_LEVELS); do \
+    echo; cat $(CLOCK_FIGURES_DIR)/$(1).$$level.txt 2>/dev/null || echo "$$level: no result"; \
+  done; } > $(CLOCK_FIGURES_DIR)/$(1).txt;
+
+# Report clock arrival at each level's registers and flat, with the sign-off
+# clock figures and the cells by class
+clock-figures:
+	@mkdir -p $(CLOCK_FIGURES_DIR)
+	@rm -f $(CLOCK_FIGURES_DIR)/*.summary $(CLOCK_FIGURES_DIR)/*.txt
+	@failed=0; \
+	$(foreach corner,$(CLOCK_FIGURES_CORNERS),$(foreach level,$(CLOCK_FIGURES_LEVELS),$(call clock_figures_session,$(level),$(corner)))) \
+	$(foreach corner,$(CLOCK_FIGURES_CORNERS),$(call clock_figures_table,$(corner))) \
+	cat $(foreach corner,$(CLOCK_FIGURES_CORNERS),$(foreach level,$(CLOCK_FIGURES_LEVELS),$(call clock_figures_file,$(level),$(corner)).summary)) \
+	  > $(CLOCK_FIGURES_DIR)/summary.txt; \
+	echo "clock-figures: tables in $(foreach corner,$(CLOCK_FIGURES_CORNERS),$(CLOCK_FIGURES_DIR)/$(corner).txt)"; \
+	sed 's/^/clock-figures: /' $(CLOCK_FIGURES_DIR)/summary.txt; \
+	exit $$failed
+
+# Feed the clock figures one bad input at a time, at the slow corner, and
+# expect each to fail for its own reason
+CLOCK_FIGURES_SELFTEST_DIR := $(CLOCK_FIGURES_DIR)/selftest
+clock_figures_case = $(MAKE) --no-print-directory -f checks.mk clock-figures CLOCK_FIGURES_CORNERS=slow_1p08V_125C \
+  CLOCK_FIGURES_DIR=$(CLOCK_FIGURES_SELFTEST_DIR)/$(1) CLOCK_FIGURES_LEVELS=$(2)
+clock_figures_case_log = $(CLOCK_FIGURES_SELFTEST_DIR)/$(1)/slow_1p08V_125C.$(2).log
+
+clock-figures-selftest:
+	@rm -rf $(CLOCK_FIGURES_SELFTEST_DIR)
+	@mkdir -p $(CLOCK_FIGURES_SELFTEST_DIR)/inputs
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["port_skew_ns"]; \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(CLOCK_FIGURES_TOP_REPORT) $(CLOCK_FIGURES_SELFTEST_DIR)/inputs/report.json
+	@echo "clock-figures-selftest: expecting a failure on a top report.json without port_skew_ns"
+	! $(call clock_figures_case,no_port_skew,top) CLOCK_FIGURES_TOP_REPORT=$(CLOCK_FIGURES_SELFTEST_DIR)/inputs/report.json
+	grep -q 'FAIL .*/inputs/report.json has no figures.port_skew_ns' $(call clock_figures_case_log,no_port_skew,top)
+	sed -E '0,/^( +sg13g2_buf_[0-9]+ )place([0-9]+) \(/s//\1stray_buffer\2 (/' $(CLOCK_FIGURES_PARTITION_NETLIST) \
+	  > $(CLOCK_FIGURES_SELFTEST_DIR)/inputs/fsc_partition.v
+	test $$(diff $(CLOCK_FIGURES_PARTITION_NETLIST) $(CLOCK_FIGURES_SELFTEST_DIR)/inputs/fsc_partition.v | grep -c '^>') -eq 1
+	buffer=$$(grep -o -m 1 'stray_buffer[0-9]*' $(CLOCK_FIGURES_SELFTEST_DIR)/inputs/fsc_partition.v); \
+	sed "s/^\(\*[0-9]* \)place$${buffer#stray_buffer}$$/\1$$buffer/" $(CLOCK_FIGURES_PARTITION_PARASITICS)/slow_1p08V_125C.spef \
+	  > $(CLOCK_FIGURES_SELFTEST_DIR)/inputs/slow_1p08V_125C.spef
+	test $$(diff $(CLOCK_FIGURES_PARTITION_PARASITICS)/slow_1p08V_125C.spef \
+	  $(CLOCK_FIGURES_SELFTEST_DIR)/inputs/slow_1p08V_125C.spef | grep -c '^>') -eq 1
+	@echo "clock-figures-selftest: expecting a failure on a partition buffer renamed stray_buffer"
+	! $(call clock_figures_case,unclassified,partition) \
+	  CLOCK_FIGURES_PARTITION_NETLIST=$(CLOCK_FIGURES_SELFTEST_DIR)/inputs/fsc_partition.v \
+	  CLOCK_FIGURES_PARTITION_PARASITICS=$(CLOCK_FIGURES_SELFTEST_DIR)/inputs
+	grep -q 'stray_buffer[0-9]* (sg13g2_buf_[0-9]*) is in no class' $(call clock_figures_case_log,unclassified,partition)
+	grep -q 'FAIL 1 instances in no class' $(call clock_figures_case_log,unclassified,partition)
+	@echo "clock-figures-selftest: expecting a failure on a missing partition view"
+	! $(call clock_figures_case,missing_view,top) CLOCK_FIGURES_VIEWS=$(CLOCK_FIGURES_SELFTEST_DIR)/none
+	grep -q 'FAIL missing .*/none/fsc_partition_slow.lib' $(call clock_figures_case_log,missing_view,top)
+	sed 's/^set_case_analysis 0 \[get_ports test_mode\]$$/set_case_analysis 0 [get_ports test_mod]/' \
+	  $(CLOCK_FIGURES_SDC_partition) > $(CLOCK_FIGURES_SELFTEST_DIR)/inputs/unmatched.sdc
+	test $$(diff $(CLOCK_FIGURES_SDC_partition) $(CLOCK_FIGURES_SELFTEST_DIR)/inputs/unmatched.sdc | grep -c '^>') -eq 1
+	@echo "clock-figures-selftest: expecting a failure on a case analysis of port test_mod, which does not exist"
+	! $(call clock_figures_case,unmatched,partition) CLOCK_FIGURES_SDC_partition=$(CLOCK_FIGURES_SELFTEST_DIR)/inputs/unmatched.sdc
+	grep -q "port 'test_mod' not found" $(call clock_figures_case_log,unmatched,partition)
+	grep -q 'FAIL read_sdc .*unmatched.sdc gave 1 warnings' $(call clock_figures_case_log,unmatched,partition)
+	@echo "clock-figures-selftest: PASS"
 
 # Stricter antenna probe of both levels' GDS, recorded, not judged
 ANTENNA_PROBE_DIR := build/checks/antenna_probe

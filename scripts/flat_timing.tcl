@@ -1,49 +1,17 @@
 # Flat timing of the top and its partitions
 
-proc fail {message} {
-  global summary_file mode corner
-  puts "flat_timing: FAIL $message"
-  if {[info exists summary_file]} {
-    set handle [open $summary_file w]
-    puts $handle "$mode $corner FAIL $message"
-    close $handle
-  }
-  exit 1
+proc progress {message} {
+  puts "flat_timing: $message"
 }
 
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-# Run a command, keep its messages in the log, and stop on any warning
-proc without_warnings {what command} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel 1 $command} result]
-  set log [sta::redirect_string_end]
-  puts -nonewline $log
-  if {$failed} {
-    fail "$what: $result"
-  }
-  set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $log]
-  if {[llength $warnings] > 0} {
-    foreach warning [lrange $warnings 0 9] {
-      puts "flat_timing: $warning"
-    }
-    fail "$what gave [llength $warnings] warnings"
-  }
-  return $result
-}
+source [file join [file dirname [info script]] read_timing.tcl]
 
 set mode [setting FLAT_TIMING_MODE]
 set corner [setting FLAT_TIMING_CORNER]
 set output_dir [setting FLAT_TIMING_DIR]
-file mkdir $output_dir
-set summary_file [file join $output_dir $mode.$corner.summary]
+start_summary $output_dir $mode.$corner "$mode $corner"
 set report_file [file join $output_dir $mode.$corner.rpt]
-file delete $summary_file $report_file
+file delete $report_file
 puts "flat_timing: mode $mode, corner $corner"
 
 # Check the inputs
@@ -53,112 +21,20 @@ set partition_netlist [setting FLAT_TIMING_PARTITION_NETLIST]
 set top_spef [setting FLAT_TIMING_TOP_SPEF]
 set partition_spef [setting FLAT_TIMING_PARTITION_SPEF]
 set sdc [setting FLAT_TIMING_SDC]
-foreach file [concat $libraries $top_netlist $partition_netlist $top_spef $partition_spef $sdc] {
-  if {![file readable $file]} {
-    fail "missing $file"
-  }
-}
+check_readable [concat $libraries $top_netlist $partition_netlist $top_spef $partition_spef $sdc]
 
 # Read the corner's cells and SRAMs
-foreach library $libraries {
-  puts "flat_timing: reading $library"
-  without_warnings "read_liberty $library" [list read_liberty $library]
-}
+read_libraries $libraries
 
 # Link the top with the partitions as real logic
-puts "flat_timing: reading $partition_netlist"
-without_warnings "read_verilog $partition_netlist" [list read_verilog $partition_netlist]
-puts "flat_timing: reading $top_netlist"
-without_warnings "read_verilog $top_netlist" [list read_verilog $top_netlist]
-if {![without_warnings "link_design fsc_top" {link_design -no_black_boxes fsc_top}]} {
-  fail "fsc_top did not link"
-}
-set partitions [get_cells -filter "ref_name == fsc_partition" *]
-set instance_names [lsort [lmap instance $partitions { get_full_name $instance }]]
-if {$instance_names ne [lsort [setting FLAT_TIMING_PARTITIONS]]} {
-  fail "the top holds partitions $instance_names, not [setting FLAT_TIMING_PARTITIONS]"
-}
-foreach instance $partitions {
-  if {[$instance is_leaf]} {
-    fail "[get_full_name $instance] is not linked to the partition netlist"
-  }
-}
-set unlinked 0
-set leaf_count 0
-foreach instance [get_cells -hierarchical *] {
-  if {![$instance is_leaf]} {
-    continue
-  }
-  incr leaf_count
-  if {[$instance liberty_cell] eq "NULL"} {
-    puts "flat_timing: [get_full_name $instance] ([get_property $instance ref_name]) has no Liberty cell"
-    incr unlinked
-  }
-}
-if {$unlinked > 0} {
-  fail "$unlinked instances have no Liberty cell"
-}
+set leaf_count [link_netlists fsc_top [list $partition_netlist $top_netlist]]
+set instance_names [linked_partitions [setting FLAT_TIMING_PARTITIONS]]
+set partitions [get_cells $instance_names]
 puts "flat_timing: linked fsc_top with $leaf_count leaf cells and partitions $instance_names"
 
 # Read the top's parasitics, then the partition's under each instance
-# A flat layout whose names hold slashes is written with another divider,
-# so each file is read with the divider that it declares.
-proc read_parasitics {spef args} {
-  set handle [open $spef]
-  set divider /
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-      break
-    }
-  }
-  close $handle
-  sta::set_path_divider $divider
-  without_warnings "read_spef $args $spef" [list read_spef {*}$args $spef]
-  sta::set_path_divider /
-}
-
-puts "flat_timing: reading $top_spef"
-read_parasitics $top_spef
-foreach instance $instance_names {
-  puts "flat_timing: reading $partition_spef under $instance"
-  read_parasitics $partition_spef -path $instance
-}
-
-# Stop on a loaded net without parasitics
-# Floating outputs, such as clock-tree dummy loads and the unused read data
-# of a write port, have no wire and are left out. A top port's net is found
-# by its name, because the port's pin gives none.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated 0
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set driver [sta::find_pin $name]
-  if {$driver eq "NULL"} {
-    fail "report_parasitic_annotation names $name, which is not in the netlist"
-  }
-  set net [$driver net]
-  if {$net eq "NULL"} {
-    set net [get_nets -quiet $name]
-  }
-  if {$net eq ""} {
-    continue
-  }
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {$loads > 0} {
-    puts "flat_timing: $name drives $loads pins without parasitics"
-    incr unannotated
-  }
-}
-if {$unannotated > 0} {
-  fail "$unannotated loaded nets without parasitics"
-}
-puts "flat_timing: every loaded net is annotated"
+read_flat_parasitics $top_spef $partition_spef $instance_names
+check_annotation
 
 # Read the mode's constraints with the clocks propagated
 # The port budgets count from the mean arrival of the built tree.
@@ -221,27 +97,11 @@ foreach side {max min} {
 }
 
 # Compare clock arrivals at the top's registers and at each partition's
-proc arrival_groups {clock partition_names} {
-  set groups {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set group top
-    set name [get_full_name $pin]
-    foreach instance $partition_names {
-      if {[string first $instance/ $name] == 0} {
-        set group $instance
-        break
-      }
-    }
-    dict lappend groups $group [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
-  }
-  return $groups
-}
-
 set skew_lines {}
 set worst_skew 0.0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
-  set groups [arrival_groups $clock $instance_names]
+  set groups [arrival_groups $clock $instance_names {arrival_min_rise arrival_max_rise}]
   set means {}
   dict for {group times} $groups {
     set early [tcl::mathfunc::min {*}$times]
