@@ -161,7 +161,7 @@ ci-signoff:
 
 ci-flow: check-withdrawn-selftest place-partition check-floorplan-placed check-floorplan-selftest \
          synth-top check-withdrawn early-partition early-top \
-         four-state four-state-selftest scan-shift-partition scan-shift-selftest
+         four-state four-state-selftest scan-shift-partition scan-shift-selftest handoff-selftest
 
 # Project checks that the sign-off command does not make
 include checks.mk

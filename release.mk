@@ -99,7 +99,9 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))
 
 # Collect the hand-off views of both levels and fail on any that is missing
 # The finished databases are taken as they stand (-o), so that a script
-# edited since does not start the flow again.
+# edited since does not start the flow again. Parasitics are copied with a
+# fixed *DATE, and the GDS is streamed without dates, so that a rebuild of one
+# commit reproduces SHA256SUMS.
 handoff:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
@@ -113,15 +115,42 @@ handoff:
 	$(foreach level,$(HANDOFF_LEVELS),$(BLOCK_MAKE) BLOCK=$(level) resolved-sdc \
 	  RESOLVE_DB=$(abspath $(HANDOFF_DB_$(level))) RESOLVE_PARASITICS=$(abspath $(HANDOFF_OUT_$(level)))/parasitics \
 	  RESOLVE_DIR=$(abspath $(HANDOFF_DIR)/views/$(level));)
-	@missing=0; \
+	@failed=0; \
 	for view in $(HANDOFF_FILES); do \
 	  source=$${view%%:*}; target=$(HANDOFF_DIR)/$${view#*:}; \
-	  if [ -s $$source ]; then \
-	    mkdir -p $$(dirname $$target); cp -L $$source $$target; echo "handoff: $$target"; \
-	  else \
-	    echo "handoff: FAIL missing $$source"; missing=$$((missing + 1)); \
+	  if [ ! -s $$source ]; then \
+	    echo "handoff: FAIL missing $$source"; failed=$$((failed + 1)); continue; \
 	  fi; \
+	  mkdir -p $$(dirname $$target); \
+	  case $$target in \
+	    *.spef) scripts/copy_spef.sh $$source $$target || failed=$$((failed + 1)) ;; \
+	    *) cp -L $$source $$target; echo "handoff: $$target" ;; \
+	  esac; \
 	done; \
-	if [ $$missing -gt 0 ]; then echo "handoff: FAIL, $$missing views missing"; exit 1; fi
+	if [ $$failed -gt 0 ]; then echo "handoff: FAIL, $$failed views missing or not copied"; exit 1; fi
 	cd $(HANDOFF_DIR) && find fsc_partition fsc_top kit -type f | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: PASS, $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR), checksums in $(HANDOFF_DIR)/SHA256SUMS"
+
+# Copy a small SPEF with one, no and two date lines, and expect the last two
+# to fail
+HANDOFF_SELFTEST_DIR := build/checks/handoff_selftest
+.PHONY: handoff-selftest
+handoff-selftest:
+	@rm -rf $(HANDOFF_SELFTEST_DIR)
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)
+	printf '*SPEF "IEEE 1481-1998"\n*DESIGN "fsc_top"\n*DATE "12:00:00 Monday December 21, 2026"\n*VENDOR "x"\n' \
+	  > $(HANDOFF_SELFTEST_DIR)/dated.spef
+	scripts/copy_spef.sh $(HANDOFF_SELFTEST_DIR)/dated.spef $(HANDOFF_SELFTEST_DIR)/copy.spef
+	grep -q '^\*DATE "00:00:00 Thursday January 1, 1970"$$' $(HANDOFF_SELFTEST_DIR)/copy.spef
+	test $$(diff $(HANDOFF_SELFTEST_DIR)/dated.spef $(HANDOFF_SELFTEST_DIR)/copy.spef | grep -c '^>') -eq 1
+	grep -v '^\*DATE' $(HANDOFF_SELFTEST_DIR)/dated.spef > $(HANDOFF_SELFTEST_DIR)/undated.spef
+	@echo "handoff-selftest: expecting a failure on a SPEF without a date line"
+	! scripts/copy_spef.sh $(HANDOFF_SELFTEST_DIR)/undated.spef $(HANDOFF_SELFTEST_DIR)/undated_copy.spef \
+	  > $(HANDOFF_SELFTEST_DIR)/undated.log
+	grep -q 'has 0 \*DATE lines' $(HANDOFF_SELFTEST_DIR)/undated.log
+	cat $(HANDOFF_SELFTEST_DIR)/dated.spef $(HANDOFF_SELFTEST_DIR)/dated.spef > $(HANDOFF_SELFTEST_DIR)/twice.spef
+	@echo "handoff-selftest: expecting a failure on a SPEF with two date lines"
+	! scripts/copy_spef.sh $(HANDOFF_SELFTEST_DIR)/twice.spef $(HANDOFF_SELFTEST_DIR)/twice_copy.spef \
+	  > $(HANDOFF_SELFTEST_DIR)/twice.log
+	grep -q 'has 2 \*DATE lines' $(HANDOFF_SELFTEST_DIR)/twice.log
+	@echo "handoff-selftest: PASS"

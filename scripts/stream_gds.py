@@ -70,5 +70,12 @@ orphans = [cell.name for cell in result.top_cells() if cell.name != top_name]
 if orphans:
     fail(f"cells outside the design: {' '.join(orphans[:10])}")
 
-result.write(out_file)
+# Write the stream with zero dates
+# KLayout otherwise stamps the library and every cell with the time of the
+# run, and a rebuild of one commit could not match the released checksums.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+save_options.gds2_libname = top_name
+result.write(out_file, save_options)
 print(f"stream_gds: wrote {out_file} with {result.top_cell().child_instances()} instances")
