@@ -13,15 +13,11 @@ ROUTE_SCRIPTS := $(FLOW_SCRIPTS) $(FLOW_DIR)/lib/route.tcl $(FLOW_DIR)/route.mk
 ROUTE_THREADS ?= 8
 export ANTENNA_CELL := sg13g2_antennanp
 export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-# The mouth of the partition's program bank channel keeps about 400 of
-# global-route overflow, which the detailed router has to clear, so the
-# partition's global routing goes on past it. The top's second global route
-# in the release build of 51a3b4d kept 30 to 45 in one gcell column at the
-# generator port array's east side (one or two tracks over on Metal3 and
-# Metal5), after its hold repair had added about 1,000 buffers for a clock
-# tree whose register arrivals spread over 1.22 ns, so the top goes on past
-# overflow too, and the detailed router has to clear it.
-export ROUTE_ALLOW_OVERFLOW ?= 1
+# Both levels start detailed routing with no global-route overflow. The
+# top's overflow of release 1.0 came from about 1,000 hold buffers at the
+# generator outputs, which its tree had clocked up to 0.9 ns early; with the
+# designed tree neither level's global route overflowed.
+export ROUTE_ALLOW_OVERFLOW ?= 0
 export ROUTE_SETUP_MARGIN ?= 0.05
 export ROUTE_HOLD_MARGIN ?= 0.03
 export ROUTE_END_ITER ?= 64

@@ -19,19 +19,106 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
-# Build the tree
+# Find the bank channels
+# Registers and SRAM clock pins between a facing pair of banks hang on a tap
+# at the channel's east mouth. No vertical layer crosses a bank, so a tree
+# laid across the macro column detours round it: the routed root nets of
+# such a tree ran two to three times their estimated length.
+source [file join $::env(FLOW_DIR) lib clock.tcl]
+set root_net [[$block findBTerm clk] getNet]
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [lmap inst [$block getInsts] {if {![[$inst getMaster] isBlock]} continue; set inst}]]
+set channels {}
+foreach lower [lrange $banks 0 end-1] upper [lrange $banks 1 end] {
+  set bottom [expr {double([[$lower getBBox] yMax]) / $micron}]
+  set top [expr {double([[$upper getBBox] yMin]) / $micron}]
+  if {$top - $bottom > 2 * [flow_env MACRO_HALO] + 10} {
+    set east [expr {double(min([[$lower getBBox] xMax], [[$upper getBBox] xMax])) / $micron}]
+    lappend channels [list $bottom $top $east]
+    puts [format "flow: bank channel from %.1f to %.1f um, mouth at x = %.1f um" $bottom $top $east]
+  }
+}
+set macro_east [expr {double([tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]]) / $micron}]
+
+# Group the clock's sinks into taps
+# Outside the channels the sinks fall in square bins, each with one tap for
+# its plain registers and one for its clock gates, since a gated branch
+# arrives a gate and a tree level later and is balanced on its own.
+set tap_pitch [flow_env CLOCK_TAP_PITCH]
+set groups [dict create]
+foreach iterm [clock_loads $root_net] {
+  set master [[$iterm getInst] getMaster]
+  if {[string match sg13g2_antenna* [$master getName]]} {
+    continue
+  }
+  lassign [clock_location $iterm] x y
+  set group ""
+  foreach channel $channels {
+    lassign $channel bottom top east
+    if {$y > $bottom - 5 && $y < $top + 5 && $x < $east + 10} {
+      set group [list channel [format %.0f $bottom] $east [expr {($bottom + $top) / 2}]]
+    }
+  }
+  if {$group eq ""} {
+    set kind [expr {[string match sg13g2_*lgcp* [$master getName]] ? "gate" : "register"}]
+    set group [list $kind [expr {int($x / $tap_pitch)}]_[expr {int($y / $tap_pitch)}]]
+  }
+  dict lappend groups $group $iterm
+}
+set taps {}
+set tree_nets {}
+foreach group [lsort [dict keys $groups]] {
+  set sinks [dict get $groups $group]
+  if {[lindex $group 0] eq "channel"} {
+    lassign $group kind name east middle
+    set location [list [expr {$east - 20}] $middle]
+  } else {
+    lassign $group kind name
+    set location [clock_centroid $sinks]
+  }
+  set tap [clock_insert_buffer $root_net $sinks sg13g2_buf_16 clk_${kind}_tap_$name $location]
+  lappend taps $tap
+  lappend tree_nets [[[$tap findITerm X] getNet] getName]
+  puts [format "flow: tap %s at %.0f %.0f um drives %d sinks" [$tap getName] {*}$location [llength $sinks]]
+}
+
+# Run the trunk from the clock port up the east side of the macro column
+# and west along the port band
+set trunk_pitch [flow_env CLOCK_TRUNK_PITCH]
+set port_x [expr {double([[[$block findBTerm clk] getBBox] xMin]) / $micron}]
+set band_y [expr {double([[$block getCoreArea] yMin]) / $micron + 15}]
+set spine_x [expr {$macro_east + 35}]
+set north 0
+set west $port_x
+foreach tap $taps {
+  lassign [clock_location [$tap findITerm A]] x y
+  set north [expr {max($north, $y)}]
+  set west [expr {min($west, $x)}]
+}
+set stations [list [list $port_x $band_y -1 tap]]
+for {set y [expr {$band_y + $trunk_pitch}]} {$y < $north + $trunk_pitch / 2} {set y [expr {$y + $trunk_pitch}]} {
+  lappend stations [list $spine_x $y [expr {[llength $stations] - 1}] tap]
+}
+set parent 0
+for {set x [expr {$port_x - $trunk_pitch}]} {$x > $west - $trunk_pitch / 2} {set x [expr {$x - $trunk_pitch}]} {
+  lappend stations [list $x $band_y $parent tap]
+  set parent [expr {[llength $stations] - 1}]
+}
+set trunk [clock_trunk $root_net $stations [dict create tap $taps] sg13g2_buf_16 clk_trunk]
+clock_check_root $root_net [list [lindex $trunk 0]]
+puts "flow: trunk of [llength $stations] stations"
+
+# Build the trees below the taps and the clock gates
 # The cells' fanout limit of 8 holds on clock nets too, so each leaf buffer
-# drives at most eight sinks. Leaves are sg13g2_buf_8, which drive a cluster
-# of eight with a sharp edge, and the levels are balanced across the gated
-# branches so that the result registers along the port edge stay near the
-# mean arrival.
-#
-# The tree takes sg13g2_buf_16 for every level above the leaves and for its
-# delay buffers. With sg13g2_buf_8 there instead, the clock cells took 9,400
-# um2 less, but after routing the port band's registers arrived 0.73 ns
-# after the mean at the slow corner (port skew limit 0.5 ns), and two gated
-# leaves had a clock slew of 328 ps at the typical corner.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# drives at most eight sinks. The tree takes sg13g2_buf_16 above the leaves:
+# with sg13g2_buf_8 there, the port band's registers arrived 0.73 ns after
+# the mean once routed.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_8 -balance_levels -distance_between_buffers 100
 repair_clock_nets
@@ -44,6 +131,12 @@ detailed_placement
 flow_mark_clock_tree
 flow_read_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay each tap and clock gate to the latest mean arrival
+set ::clock_delay_step 0.1
+clock_balance $taps sg13g2_buf_4 4.0
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast

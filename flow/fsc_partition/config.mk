@@ -60,6 +60,13 @@ export MAX_ROUTING_LAYER = Metal5
 # shorted to the supply straps.
 export CLOCK_ROUTING_LAYERS ?= Metal4-Metal5
 
+# Clock distribution
+# The trunk has a station every 300 um up the macro column's east side and
+# west along the port band, and the sinks outside the bank channels are
+# gathered into taps of 300 um bins.
+export CLOCK_TRUNK_PITCH = 300
+export CLOCK_TAP_PITCH = 300
+
 # Scan
 export SCAN_CHAINS = 4
 export SCAN_FIRST_STAGE_PATTERN = *stage1*

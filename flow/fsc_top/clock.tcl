@@ -25,12 +25,117 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
-# Build both trees
+# Group the core clock's sinks into taps
+# The strip's registers fall in bins along x, each with one tap for its plain
+# registers and one for its clock gates, since a gated branch arrives a gate
+# and a tree level later and is balanced on its own. Each partition's clock
+# pin gets a tap of its own beside the pin.
+source [file join $::env(FLOW_DIR) lib clock.tcl]
+set root_net [[$block findBTerm clk] getNet]
+
+# Find the strip between the partitions' rows
+set port_y [[[$block findBTerm clk] getBBox] yMin]
+set strip_bottom [[$block getCoreArea] yMin]
+set strip_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] > $port_y} {
+      set strip_top [expr {min($strip_top, [$box yMin])}]
+    } else {
+      set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+    }
+  }
+}
+set strip_bottom [expr {double($strip_bottom) / $micron}]
+set strip_top [expr {double($strip_top) / $micron}]
+set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
+
+# Sort the sinks into bins
+set tap_pitch [flow_env CLOCK_TAP_PITCH]
+set register_bins [dict create]
+set gate_bins [dict create]
+set partition_pins {}
+foreach iterm [clock_loads $root_net] {
+  set master [[$iterm getInst] getMaster]
+  lassign [clock_location $iterm] x y
+  set bin [expr {int($x / $tap_pitch)}]
+  if {[$master isBlock]} {
+    lappend partition_pins $iterm
+  } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
+    dict lappend gate_bins $bin $iterm
+  } else {
+    dict lappend register_bins $bin $iterm
+  }
+}
+
+# Place each tap at the centre of its sinks, inside the strip
+set strip_taps {}
+set partition_taps {}
+set tree_nets {}
+foreach {kind bins} [list register $register_bins gate $gate_bins] {
+  foreach bin [lsort -integer [dict keys $bins]] {
+    set sinks [dict get $bins $bin]
+    lassign [clock_centroid $sinks] x y
+    set location [list $x [expr {min(max($y, $strip_bottom + 20), $strip_top - 20)}]]
+    set tap [clock_insert_buffer $root_net $sinks sg13g2_buf_16 clk_${kind}_tap_$bin $location]
+    lappend strip_taps $tap
+    lappend tree_nets [[[$tap findITerm X] getNet] getName]
+    puts [format "flow: tap %s drives %d %s sinks" [$tap getName] [llength $sinks] $kind]
+  }
+}
+foreach iterm $partition_pins {
+  lassign [clock_location $iterm] x y
+  set y [expr {$y > $strip_middle ? $y - 15 : $y + 15}]
+  set tap [clock_insert_buffer $root_net [list $iterm] sg13g2_buf_16 clk_[[$iterm getInst] getName]_tap [list $x $y]]
+  lappend partition_taps $tap
+  puts "flow: tap [$tap getName] drives [[$iterm getInst] getName]/clk"
+}
+
+# Run the trunk from the clock port to the middle of the strip
+# From there one branch reaches the partitions' taps and a second one the
+# strip's taps, each running west and east along the middle of the strip.
+# The partitions' registers sit a partition tree's latency behind their
+# clock pins, so the strip's branch is delayed at its root to match, and
+# both ends of each branch lie about as far from the middle.
+set trunk_pitch [flow_env CLOCK_TRUNK_PITCH]
+set core_west [expr {double([[$block getCoreArea] xMin]) / $micron}]
+set core_east [expr {double([[$block getCoreArea] xMax]) / $micron}]
+set middle [expr {($core_west + $core_east) / 2}]
+set stations {}
+for {set x [expr {$core_west + 10}]} {$x < $middle - $trunk_pitch / 2} {set x [expr {$x + $trunk_pitch}]} {
+  lappend stations [list $x $strip_middle [expr {[llength $stations] - 1}] ""]
+}
+set hub [llength $stations]
+lappend stations [list $middle $strip_middle [expr {$hub - 1}] ""]
+foreach group {partition strip} offset {10 -10} {
+  set branch_root [llength $stations]
+  lappend stations [list $middle [expr {$strip_middle + $offset}] $hub $group]
+  foreach direction {-1 1} {
+    set parent $branch_root
+    for {set step 1} {$middle + $direction * ($step - 0.5) * $trunk_pitch > $core_west \
+        && $middle + $direction * ($step - 0.5) * $trunk_pitch < $core_east} {incr step} {
+      lappend stations [list [expr {$middle + $direction * $step * $trunk_pitch}] [expr {$strip_middle + $offset}] $parent $group]
+      set parent [expr {[llength $stations] - 1}]
+    }
+  }
+  set ${group}_root $branch_root
+}
+set trunk [clock_trunk $root_net $stations [dict create partition $partition_taps strip $strip_taps] sg13g2_buf_16 clk_trunk]
+clock_check_root $root_net [list [lindex $trunk 0]]
+set strip_root [lindex $trunk $strip_root]
+puts [format "flow: trunk of %d buffers to x = %.1f um, along y = %.1f um" [llength [lsearch -all -not $trunk ""]] $middle $strip_middle]
+
+# Build the trees below the taps, the clock gates and the control clock
 # The cells' fanout limit of 8 holds on clock nets too, so each leaf buffer
-# drives at most eight sinks. The partitions' clock pins are sinks whose own
-# tree latency comes from their timing views, so the tree reaches them that
-# much earlier than the top's registers.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# drives at most eight sinks.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm ctl_clk] getNet] getName]
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_8 -balance_levels -distance_between_buffers 100
 repair_clock_nets
@@ -43,6 +148,16 @@ detailed_placement
 flow_mark_clock_tree
 flow_read_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay each tap until its sinks reach the latest tap's mean arrival
+# A partition's registers count from its clock pin with the mean of the
+# earliest and latest register latency that its slow view gives.
+set ::clock_block_latency(fsc_partition) [clock_view_latency [flow_env PARTITION_SLOW_LIB] clk]
+set ::clock_delay_step 0.1
+puts [format "flow: partition clock latency %.3f ns from its slow view" $::clock_block_latency(fsc_partition)]
+clock_balance [concat $strip_taps $partition_taps] sg13g2_buf_4 4.0 [list $strip_root $strip_taps]
+detailed_placement
 estimate_parasitics -placement
 
 # Return the mean register arrival of a clock at the slow corner

@@ -71,6 +71,13 @@ export LOCKUP_LATCH = sg13g2_dllrq_1
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Clock distribution
+# The trunk and its branches have a station every 400 um along the middle of
+# the strip, and the strip's registers are gathered into taps of 400 um bins
+# along x.
+export CLOCK_TRUNK_PITCH = 400
+export CLOCK_TAP_PITCH = 400
 export PLACE_THREADS = 8
 
 # Scripts of this level beside the stage scripts

@@ -7,13 +7,13 @@ source [file join $::env(FLOW_DIR) fsc_top setup.tcl]
 # before its route.
 set ::eco_max_transition 2.38
 
-# Repair the core clock's input hold 0.25 ns past the budget
+# Repair the core clock's input hold 0.1 ns past the budget
 # The port budgets count from the mean arrival of the registers that a run
-# times. The top's own sign-off sees its 2,566 registers; timed flat, the
-# partitions' 8,048 registers, clocked 0.16 to 0.60 ns before the top's, move
-# that mean 0.26 ns earlier at the slow corner (flat timing of 1674ab0), and
-# the readout inputs missed hold by 0.026 ns there.
-set ::eco_input_hold_margin {clk 0.25}
+# times. The top's own sign-off sees its 2,566 registers, and flat timing
+# sees the partitions' 8,024 as well. The tree balances the partitions'
+# registers to the top's by the latency of the partitions' timing views,
+# which leaves their means up to about 0.1 ns apart when timed flat.
+set ::eco_input_hold_margin {clk 0.1}
 
 # Repair setup by sizing and pin swaps, after buffering heavy nets
 # repair_timing's buffering found no global route for any net that it tried

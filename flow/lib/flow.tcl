@@ -31,9 +31,10 @@ proc flow_read_platform {} {
 # partition, the kit's extraction gave 1.27 times their wire capacitance on
 # nets above 30 fF, before the corner scaling of 1.12 (slow) and 0.88 (fast)
 # that the sign-off extraction applies, so the estimate undersized the long
-# nets of the branch loop. The signal layers' capacitance is scaled to match
-# at each corner; resistance keeps the platform's values, and so do the clock
-# wires unless the block routes them on layers of their own.
+# nets of the branch loop. The routed clock nets of both levels came out
+# 1.27 times over the platform's clock wire too, so the signal layers' and the
+# clock wire's capacitance are scaled to match at each corner. Resistance
+# keeps the platform's values.
 proc flow_set_parasitics {} {
   source [flow_env PLATFORM_DIR]/setRC.tcl
   set signal_layers {
@@ -42,6 +43,19 @@ proc flow_set_parasitics {} {
     Metal4 6.31424E-04 1.66454E-04
     Metal5 6.84051E-04 8.57431E-05
   }
+  set signal_range [flow_env MIN_ROUTING_LAYER]-[flow_env MAX_ROUTING_LAYER]
+  set clock_layers {}
+  if {[flow_env CLOCK_ROUTING_LAYERS] ne $signal_range} {
+    lassign [split [flow_env CLOCK_ROUTING_LAYERS] -] lowest highest
+    set tech [ord::get_db_tech]
+    set levels [list [[$tech findLayer $lowest] getRoutingLevel] [[$tech findLayer $highest] getRoutingLevel]]
+    foreach layer [$tech getLayers] {
+      set level [$layer getRoutingLevel]
+      if {$level >= [lindex $levels 0] && $level <= [lindex $levels 1] && $level > 0} {
+        lappend clock_layers [$layer getName]
+      }
+    }
+  }
   if {[info exists ::flow_corners]} {
     foreach corner $::flow_corners scale {1.42 1.12} {
       foreach {layer resistance capacitance} $signal_layers {
@@ -49,22 +63,15 @@ proc flow_set_parasitics {} {
           -capacitance [expr {$capacitance * $scale}]
       }
       set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
-    }
-  }
 
-  # Estimate clock wires on their own layers when they have a range of their own
-  set signal_range [flow_env MIN_ROUTING_LAYER]-[flow_env MAX_ROUTING_LAYER]
-  if {[flow_env CLOCK_ROUTING_LAYERS] ne $signal_range} {
-    lassign [split [flow_env CLOCK_ROUTING_LAYERS] -] lowest highest
-    set tech [ord::get_db_tech]
-    set levels [list [[$tech findLayer $lowest] getRoutingLevel] [[$tech findLayer $highest] getRoutingLevel]]
-    set clock_layers {}
-    foreach layer [$tech getLayers] {
-      set level [$layer getRoutingLevel]
-      if {$level >= [lindex $levels 0] && $level <= [lindex $levels 1] && $level > 0} {
-        lappend clock_layers [$layer getName]
+      # Estimate clock wires on their own layers when they have a range of their own
+      if {$clock_layers ne {}} {
+        set_wire_rc -corner $corner -clock -layers $clock_layers
+      } else {
+        set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
       }
     }
+  } elseif {$clock_layers ne {}} {
     set_wire_rc -clock -layers $clock_layers
   }
   set_dont_use [flow_env DONT_USE_CELLS]
