@@ -162,16 +162,18 @@ proc clock_gates {net} {
 # At an input pin the chain drives the cell alone, and at an output pin it
 # drives the cell's loads. Each buffer is placed a step further along from
 # the cell so that legalization keeps the chain as measured. Buffers go in
-# in batches sized by the delay that the last batch added each.
+# in batches sized by the delay that the last batch added each, and the
+# first batch counts 1.4 steps a buffer, so that a long chain falls short of
+# its target rather than past it.
 proc clock_delay {inst pin sinks target cell step} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
   set count 0
   set mean [clock_mean_arrival $sinks]
-  set each $::clock_delay_step
+  set each [expr {1.4 * $::clock_delay_step}]
   while {$target - $mean > 0.5 * $::clock_delay_step} {
     set before $mean
-    set batch [expr {max(1, int(($target - $mean) / $each - 0.3))}]
+    set batch [expr {max(1, int(($target - $mean) / $each))}]
     for {set added 0} {$added < $batch} {incr added} {
       incr count
       set iterm [$inst findITerm $pin]
@@ -216,12 +218,15 @@ proc clock_balance {taps cell step {common {}}} {
     }
   }
 
-  # Delay in two passes, the second one to the latest mean that the first leaves
+  # Delay in two passes to the latest mean, the second for what the first left short
   set buffers 0
+  set target ""
   foreach pass {1 2} {
     set means [lmap unit $units {clock_mean_arrival [lindex $unit 2]}]
-    set target [tcl::mathfunc::max {*}$means]
-    puts [format "flow: pass %d balances %d taps and %d branches from %.3f to %.3f ns" $pass \
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$means]
+    }
+    puts [format "flow: pass %d balances %d taps and %d branches from %.3f ns to %.3f ns" $pass \
       [llength $taps] [llength $units] [tcl::mathfunc::min {*}$means] $target]
     foreach {root members} $common {
       set latest [clock_latest_sinks $units $means $members]
