@@ -104,7 +104,7 @@ $(eval $(call stage_inputs,place,$(FLOW_DIR)/$(BLOCK)/place.tcl $(FLOW_DIR)/lib/
 $(PLACE_DB): $(PDN_DB) $(BLOCK_BUILD_DIR)/place/inputs.sha256
 	$(call openroad_stage,place)
 
-$(eval $(call stage_inputs,clock,$(FLOW_DIR)/$(BLOCK)/clock.tcl $(FLOW_SCRIPTS)))
+$(eval $(call stage_inputs,clock,$(FLOW_DIR)/$(BLOCK)/clock.tcl $(FLOW_DIR)/lib/clock.tcl $(FLOW_SCRIPTS)))
 $(CLOCK_DB): $(PLACE_DB) $(BLOCK_BUILD_DIR)/clock/inputs.sha256
 	$(call openroad_stage,clock)
 

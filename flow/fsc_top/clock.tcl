@@ -136,9 +136,10 @@ lappend tree_nets [[[$block findBTerm ctl_clk] getNet] getName]
 
 # Build the trees without dummy loads
 # The cells' fanout limit of 8 holds on clock nets too, so each leaf buffer
-# drives at most eight sinks. The builder otherwise hangs dummy loads on light leaf buffers. In the first
-# builds of these trees it hung 224 at the top and 107 in each partition,
-# which drew clock power, since the taps already keep each tree small.
+# drives at most eight sinks. The builder otherwise hangs dummy loads on
+# light leaf buffers. In the first builds of these trees it hung 224 at the
+# top and 107 in each partition, which drew clock power, since the taps
+# already keep each tree small.
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_8 -balance_levels -distance_between_buffers 100 -dont_use_dummy_load
