@@ -55,3 +55,44 @@ Not checked in this run: routing, congestion and hold, which the clock-tree
 and routing stages cover.
 
 .. image:: fsc_partition_place.png
+
+Spare area and placement density
+--------------------------------
+
+In the partition's placement and GDS pictures, the band above the macro
+column and the northeast corner, about a quarter of the core, hold no cells.
+Nothing is kept there. The outline follows from the 52% utilization that
+the plan holds the partition to, so about half of the core is free once
+the macros and cells are placed, and the timing-driven placer at a density
+of 0.55 keeps the cells near the port edge, the bank pins and each other.
+The band carries the supply straps and fill.
+
+To see whether spreading the logic into that area shortens the clock tree
+and the hold repair, the partition was placed again from the power-grid
+database of the release build of 7b1f8c4 at two lower densities and taken
+through the clock and global-route stages of commit f36945d, on 3 threads.
+The row at 0.55 is the release build's placement through the same stages.
+Arrivals are the clock stage's late register arrivals at the slow corner,
+in ns, on placement parasitics.
+
+=================================== ============== ============== ==============
+Figure                              0.55 (flow)    0.45           0.35
+=================================== ============== ============== ==============
+placed setup WNS (ns)               -0.086         -0.210         -0.223
+register arrival, clock stage       1.802 - 1.966  2.231 - 3.716  2.576 - 2.880
+delay buffers in the tree           122            250            241
+hold buffers, clock stage           31             207            64
+hold buffers, global route          1              3              none
+global-route overflow               0              3              25
+cells at global route (um2)         250,941        262,284        258,073
+global-route setup WNS (ns)         -0.029         +0.053         -0.076
+global-route hold WNS (ns)          +0.030         -0.046         +0.002
+=================================== ============== ============== ==============
+
+Spreading the logic lengthens every branch of the tree: the mean arrival
+rose by 0.6 to 0.8 ns, the delay chains that balance the branches doubled,
+and the hold repair grew with the spread. Global routing overflowed at both
+lower densities, and the cell area grew by 7,000 to 11,000 um2. A region
+for the scheduler in the empty corner was not tried, since it would move
+the scheduler's registers further from the port band that they drive. The
+flow keeps a density of 0.55.
