@@ -164,7 +164,9 @@ proc clock_gates {net} {
 # the cell so that legalization keeps the chain as measured. Buffers go in
 # in batches sized by the delay that the last batch added each, and the
 # first batch counts 1.4 steps a buffer, so that a long chain falls short of
-# its target rather than past it.
+# its target rather than past it. A later batch counts at least 0.8 steps a
+# buffer: the first buffer after a clock gate also unloads the gate, so it
+# adds little, and a batch sized by it overshot by 0.3 ns.
 proc clock_delay {inst pin sinks target cell step} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
@@ -183,7 +185,7 @@ proc clock_delay {inst pin sinks target cell step} {
     }
     estimate_parasitics -placement
     set mean [clock_mean_arrival $sinks]
-    set each [expr {max(0.02, ($mean - $before) / $batch)}]
+    set each [expr {max(0.8 * $::clock_delay_step, ($mean - $before) / $batch)}]
   }
   return [list $count $mean]
 }
