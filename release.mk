@@ -9,7 +9,7 @@ RELEASE_TOP_OUT ?= build/signoff_top/full
 RELEASE_SIGNOFF := timeout 14400 signoff run
 RELEASE_STEPS := kit partition-gds partition-views top-gds signoff-partition signoff-top \
   check-withdrawn check-floorplan check-floorplan-top scan-shift-partition scan-shift-top \
-  four-state flat-timing integration-figures latency handoff
+  four-state flat-timing clock-figures integration-figures latency handoff
 
 # Run one step once the steps it needs have passed, and keep its log and verdict
 # A failed step stops only the steps that need it, so that one run shows every
@@ -53,6 +53,8 @@ signoff:
 	$(call release_step,four-state,,$(MAKE) four-state)
 	$(call release_step,flat-timing,top-gds,\
 	  $(MAKE) flat-timing FLAT_TIMING_TOP_OUT=$(RELEASE_TOP_OUT) FLAT_TIMING_PARTITION_OUT=$(RELEASE_PARTITION_OUT))
+	$(call release_step,clock-figures,signoff-partition signoff-top,\
+	  $(MAKE) clock-figures CLOCK_FIGURES_TOP_OUT=$(RELEASE_TOP_OUT) CLOCK_FIGURES_PARTITION_OUT=$(RELEASE_PARTITION_OUT))
 	$(call release_step,integration-figures,signoff-top,\
 	  $(MAKE) integration-figures INTEGRATION_FIGURES_TOP_OUT=$(RELEASE_TOP_OUT))
 	$(call release_step,latency,signoff-partition signoff-top,\

@@ -160,6 +160,62 @@ synchronizers. Each partition has four chains, and the top has sixteen. Top
 chain *k* passes through chain *k* mod 4 of partition *k* div 4 and a share of
 the top's own flip-flops.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each level's ``clk`` distribution is built by the flow's own clock script
+(``flow/lib/clock.tcl`` with each level's ``clock.tcl``). The tree builder
+only builds the small trees below the taps and the clock gates, with
+``sg13g2_buf_16`` above the leaves and ``sg13g2_buf_8`` leaves of at most
+eight sinks, the cells' fanout limit. A buffer of either kind adds 0.10 to
+0.15 ns at the slow corner (1.08 V, 125 C), and a tree of 100 to 350 sinks
+has three to five levels.
+
+The partition's sinks are 2,006 flip-flops, 24 clock gates and six SRAM
+clock pins. No vertical layer crosses a bank, so the flip-flops and SRAM
+clock pins of each bank channel hang on a tap at the channel's east mouth,
+20 um inside it. The other sinks fall in 300 um bins, with one tap for a
+bin's flip-flops and one for its clock gates, since a gated branch arrives a
+gate and a tree level later. The 12 taps hang on a trunk of
+``sg13g2_buf_16`` stations, 300 um apart: the first at the clock port, three
+up the east side of the macro column 35 um from it, and two west along the
+port band. A trunk segment adds about 0.15 ns and a tap's tree 0.4 to 0.7
+ns.
+
+The top's sinks are 2,568 flip-flops and lockup latches, 23 clock gates and
+the four partitions' clock pins. The strip's sinks fall in 400 um bins
+along x, with a flip-flop tap and a gate tap for each bin, and each
+partition's pin gets a tap 15 um inside the strip. The trunk runs from the
+port along the middle of the strip (y = 1,459 um) to the die's centre, three
+stations 400 um apart and a hub, about 1,290 um in all. From the hub one
+branch feeds the partitions' taps and a second the strip's taps, each with
+stations every 400 um to the west and the east, so that both ends of a
+branch lie within about 1,300 um of the hub. ``ctl_clk`` keeps the tree
+builder's tree from its port, with buffers in series at its root up to
+``clk``'s mean insertion delay.
+
+A partition's registers are clocked a partition tree's latency after its
+clock pin. The top takes that latency from the partition's slow timing view,
+as the mean of the view's earliest and latest register (the min and max
+clock tree paths), and counts a partition pin's arrival with it. Every
+branch is then balanced to the latest branch's mean arrival by chains of
+delay buffers, about 0.1 ns each: first the strip's branch at its root by
+what all of its taps lack, then each tap by what all of its gated branches
+lack, and each gate by what its own registers still lack. Arrivals are
+measured as the constraints measure them for the port budgets, the mean of
+the early and late arrival at the slow corner.
+
+The latest branch sets the insertion delay. In the partition it is a port
+band tap at the west end, about 1.8 ns from the port on placement
+parasitics. At the top it is the partitions' registers: their pins arrive
+about 1.6 ns after the port, and their own trees add about 1.9 ns, so the
+strip's registers are clocked about 3.4 ns after the port. The branches'
+means then lie within one delay buffer of each other, and each tap's tree
+spreads its registers by 0.01 to 0.13 ns, which leaves about 0.2 ns of
+spread at each level on placement parasitics. The routed layout adds the
+router's detours round the bank column, which the placement estimate does
+not see.
+
 Timing budgets
 --------------
 

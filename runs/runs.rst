@@ -40,6 +40,10 @@ partition, release run    570f97e  sign-off         +0.109   0.000    +0.050   0
 top, release run          570f97e  sign-off         +0.225   0.000    +0.078   0         0     392,208      `top_seventh_pass.rst`_
 partition, release 1.0    7b1f8c4  sign-off         +0.215   0.000    +0.025   0         0     253,827      `release.rst`_
 top, release 1.0          7b1f8c4  sign-off         +0.180   0.000    +0.069   26        0     417,051      `release.rst`_
+partition, density 0.45   f36945d  global route     +0.053   0.000    -0.046   3         --    262,284      `partition_placement.rst`_
+partition, density 0.35   f36945d  global route     -0.076   -0.076   +0.002   25        --    258,073      `partition_placement.rst`_
+partition, designed tree  2424782  sign-off         +0.301   0.000    +0.057   0         0     253,394      `clock_first_tree.rst`_
+top, designed tree        2424782  sign-off         +0.357   0.000    +0.083   0         0     384,573      `clock_first_tree.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. (b) is the sixth pass's routed
@@ -87,3 +91,4 @@ failing test. CI runs the coverage check from commit 27ed34a on.
 .. _top_sixth_pass.rst: top_sixth_pass.rst
 .. _top_seventh_pass.rst: top_seventh_pass.rst
 .. _release.rst: release.rst
+.. _clock_first_tree.rst: clock_first_tree.rst
