@@ -4,7 +4,9 @@
 # metal joins. This copy gives no credit to diodes of 0.16 um2 or less, so a
 # gate whose only protection is a small diode, or a block's driver seen
 # through an abstract, shows its full ratio. A ratio up to 220 against the
-# limit of 200 may stand. Run as antenna_probe.sh GDS TOPCELL WORKDIR.
+# limit of 200 may stand. Run as antenna_probe.sh GDS TOPCELL WORKDIR. The
+# deck writes its report relative to the GDS's folder, so the folder is made
+# absolute.
 set -euo pipefail
 if [[ $# -ne 3 ]]; then
   echo "antenna_probe: usage: antenna_probe.sh GDS TOPCELL WORKDIR" >&2
@@ -19,6 +21,7 @@ if [[ ! -f $gds || ! -f $decks/antenna.drc ]]; then
   exit 1
 fi
 mkdir -p "$workdir"
+workdir=$(realpath "$workdir")
 
 # Write the stricter deck and make sure each edit took
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
