@@ -11,8 +11,8 @@ interface*), and the structure and budgets in the specification
 (*Zippeite-FSC specification*). These notes give what you need to place,
 clock, reset, power, test and time the block in your chip.
 
-The layouts described here are those of release 1.0, made by the release
-run of commit 7b1f8c4, that is ``make signoff`` in a clean checkout
+The layouts described here are those of release 1.1, made by the release
+run of commit 4461cc3, that is ``make signoff`` in a clean checkout
 (``runs/release.rst``). Each figure names the step of that run that gave it:
 the top's finished database and clock stage log, the sign-off runs of both
 levels, ``make integration-figures``, ``make flat-timing``, the scan shift
@@ -74,24 +74,29 @@ files create the two clocks with their rising edge at 0 on the pins, so
 sign-off assumed no offset between them. An offset at the pins comes straight
 off the hold slack of the paths between the domains.
 
-The block balances both trees to the same mean insertion delay. What remains
-between them is already inside the slacks below.
+The block balances both trees to the same mean insertion delay at the
+clock stage. Once routed, ``ctl_clk``'s registers are clocked 0.096 ns after
+``clk``'s at the slow corner, and what remains between them is already
+inside the slacks below. Both ``clk`` pins, the block's and each
+partition's, drive one ``sg13g2_buf_16`` at the pin, the root of a trunk that
+the flow builds (*Zippeite-FSC specification*, Clock distribution), so the
+block's ``clk`` pin loads little more than that buffer.
 
 =============================================== =========== =========== ==============================================
 Figure                                          Slow corner Fast corner Run
 =============================================== =========== =========== ==============================================
-``clk`` mean insertion delay at the tree        3.824 ns    1.868 ns    top clock stage log
+``clk`` mean insertion delay at the tree        3.435 ns    1.612 ns    top clock stage log
                                                                         (``build/fsc_top/clock/clock.log``)
-``ctl_clk`` mean insertion delay at the tree    3.860 ns    1.773 ns    same
-``ctl_clk`` less ``clk`` at the tree            +0.036 ns   -0.095 ns   same
-``clk`` mean register arrival, routed           3.797 ns    1.646 ns    top sign-off run
-``ctl_clk`` mean register arrival, routed       3.794 ns    1.632 ns    same
-hold slack from ``clk`` to ``ctl_clk``          0.355 ns    0.101 ns    ``make integration-figures``
+``ctl_clk`` mean insertion delay at the tree    3.463 ns    1.553 ns    same
+``ctl_clk`` less ``clk`` at the tree            +0.027 ns   -0.059 ns   same
+``clk`` mean register arrival, routed           3.179 ns    1.374 ns    top sign-off run
+``ctl_clk`` mean register arrival, routed       3.275 ns    1.368 ns    same
+hold slack from ``clk`` to ``ctl_clk``          0.240 ns    0.085 ns    ``make integration-figures``
                                                                         (``build/integration/figures.txt``)
-hold slack from ``ctl_clk`` to ``clk``          0.299 ns    0.093 ns    same
-``clk`` pin capacitance                         0.1853 pF   0.1573 pF   Liberty views of ``make handoff``
+hold slack from ``ctl_clk`` to ``clk``          0.410 ns    0.089 ns    same
+``clk`` pin capacitance                         0.0204 pF   0.0219 pF   Liberty views of ``make handoff``
                                                                         (estimates, see Views)
-``ctl_clk`` pin capacitance                     0.0317 pF   0.0262 pF   same
+``ctl_clk`` pin capacitance                     0.0220 pF   0.0185 pF   same
 =============================================== =========== =========== ==============================================
 
 The hold slack from ``clk`` to ``ctl_clk`` is the most that ``ctl_clk`` may
@@ -142,8 +147,8 @@ Reset asserted alone        Effect
 
 The functional constraints bound the wire from each reset pin to its first
 synchronizer stage by one period of its clock (8.333 and 16.666 ns) and skip
-its hold. ``make integration-figures`` left 3.560 ns (``rst_n``) and
-12.139 ns (``ctl_rst_n``) on these bounds at the slow corner. With
+its hold. ``make integration-figures`` left 4.133 ns (``rst_n``) and
+12.690 ns (``ctl_rst_n``) on these bounds at the slow corner. With
 ``test_mode`` high
 both resets bypass their synchronizers and act from the pin. The shift
 constraints bound them by one shift period (40 ns), so your tester must move
@@ -171,18 +176,18 @@ constraint files). Inputs are driven by ``sg13g2_buf_4`` and outputs load
 carry 5% derates. The slacks are the worst over the group's inputs and
 outputs, from ``make integration-figures``, which times the top's sign-off
 netlist and parasitics in OpenSTA with the partitions' timing views. For the
-outputs, the top's sign-off run gives a worst setup slack of +0.950 ns
-(slow) and a worst hold slack of +0.168 ns (fast) over all groups.
+outputs, the top's sign-off run gives a worst setup slack of +1.498 ns
+(slow) and a worst hold slack of +0.128 ns (fast) over all groups.
 
 ============================== =========== ============== ============== =========== ===========
 Ports, functional mode         Clock       Input delay,   Output delay,  Setup slack Hold slack
                                            min to max     min to max     slow        fast
 ============================== =========== ============== ============== =========== ===========
-``rdo_*``                      ``clk``     0.1 to 5.4 ns  0.0 to 5.4 ns  0.857 ns    0.307 ns
-``gen_*``                      ``clk``     0.1 to 3.75 ns 0.0 to 3.75 ns 0.180 ns    0.279 ns
-``shot_*``                     ``clk``     0.1 to 3.3 ns  0.0 to 3.3 ns  3.015 ns    0.390 ns
-``s_axi_*``                    ``ctl_clk`` 0.1 to 8.3 ns  0.0 to 8.3 ns  3.416 ns    0.128 ns
-``scan_*``, ``test_mode``      ``clk``     0.1 to 4.0 ns  0.0 to 4.0 ns  0.950 ns    0.338 ns
+``rdo_*``                      ``clk``     0.1 to 5.4 ns  0.0 to 5.4 ns  1.252 ns    0.204 ns
+``gen_*``                      ``clk``     0.1 to 3.75 ns 0.0 to 3.75 ns 0.361 ns    0.129 ns
+``shot_*``                     ``clk``     0.1 to 3.3 ns  0.0 to 3.3 ns  2.971 ns    0.203 ns
+``s_axi_*``                    ``ctl_clk`` 0.1 to 8.3 ns  0.0 to 8.3 ns  3.559 ns    0.127 ns
+``scan_*``, ``test_mode``      ``clk``     0.1 to 4.0 ns  0.0 to 4.0 ns  1.494 ns    0.191 ns
 ============================== =========== ============== ============== =========== ===========
 
 In the functional mode ``scan_en`` and ``test_mode`` must be low, and the
@@ -190,7 +195,7 @@ constraints hold them there by case analysis. In the shift mode both clocks
 run at 40 ns with 1.2 ns setup uncertainty, ``scan_en`` and ``test_mode`` are
 high, and each port has an external delay of 0.1 to 20.0 ns (inputs) or 0.0
 to 20.0 ns (outputs) on its functional clock. The top's sign-off run gave
-+14.350 ns setup (slow) and +0.069 ns hold (fast) in that mode. The sign-off
++14.493 ns setup (slow) and +0.083 ns hold (fast) in that mode. The sign-off
 configuration lists the same budgets as ``[[timing.port]]`` entries in
 ``signoff/fsc_top.limits.toml`` and ``signoff/fsc_top.toml``.
 
@@ -221,19 +226,19 @@ partitions and 1.5% at the top, because the drops of the two levels add.
 ===================================================== ======== ================ ================ ========================
 Level                                                 Limit    VDD              VSS              Run
 ===================================================== ======== ================ ================ ========================
-partition, from its TopMetal1 pins                    1.5%     0.07% (0.86 mV)  0.13% (1.57 mV)  partition sign-off run
-top, from the TopMetal2 straps                        1.5%     0.12% (1.39 mV)  0.13% (1.59 mV)  top sign-off run
-both levels                                           3%       0.19%            0.26%
+partition, from its TopMetal1 pins                    1.5%     0.05% (0.65 mV)  0.06% (0.66 mV)  partition sign-off run
+top, from the TopMetal2 straps                        1.5%     0.16% (1.94 mV)  0.15% (1.86 mV)  top sign-off run
+both levels                                           3%       0.22%            0.21%
 ===================================================== ======== ================ ================ ========================
 
-The analysis takes 45.28 mW for the block (8.26 mW in each partition) from the
+The analysis takes 45.12 mW for the block (8.71 mW in each partition) from the
 bench's workload, without glitch power, and holds each strap at the ideal
 supply over its whole length. Your grid must therefore feed the straps
-without adding more than the 1.37% that VSS leaves of the 1.5% top share, or
+without adding more than the 1.34% that VDD leaves of the 1.5% top share, or
 the rest must come out of your budget. As an estimate, a strap of
 2,587 x 10 um has 3.8 ohm end to end at the 0.0145 ohm per square that
 sign-off uses, and fed from both ends with 0.65 mA spread evenly along it
-(45.28 mW at 1.2 V over 58 straps), its middle drops by about 0.3 mV (0.03%).
+(45.12 mW at 1.2 V over 58 straps), its middle drops by about 0.3 mV (0.03%).
 
 Scan
 ----
@@ -271,6 +276,8 @@ Views
 ``make handoff`` collects both levels' views from the finished databases and
 the sign-off runs into ``build/handoff/`` and fails on a missing one. In the
 release run it wrote all 30 files and passed. Check a copy with ``sha256sum -c SHA256SUMS`` in that folder.
+The GDS is streamed without dates and the SPEF copies carry a fixed
+``*DATE``, so a rebuild of the release commit reproduces every checksum.
 
 ======================================= ==================================================================
 File under ``build/handoff/``           Content
@@ -335,10 +342,10 @@ gave the following worst slacks.
 ====== ================ ============ ===========
 Mode   Corner           Setup        Hold
 ====== ================ ============ ===========
-func   slow_1p08V_125C  +0.209 ns    +0.194 ns
-func   fast_1p32V_m40C  +2.007 ns    +0.025 ns
-shift  slow_1p08V_125C  +14.350 ns   +0.194 ns
-shift  fast_1p32V_m40C  +17.154 ns   +0.025 ns
+func   slow_1p08V_125C  +0.301 ns    +0.240 ns
+func   fast_1p32V_m40C  +2.066 ns    +0.068 ns
+shift  slow_1p08V_125C  +14.493 ns   +0.240 ns
+shift  fast_1p32V_m40C  +17.263 ns   +0.068 ns
 ====== ================ ============ ===========
 
 The sign-off's slow and fast parasitics take the nominal extraction's
@@ -367,9 +374,9 @@ Note these points when you load the views:
 Open items
 ----------
 
-The open items are listed in the README's Status section. Three bear on
-these notes. The top's port skew is 0.449 ns against its 0.5 ns limit, with
-the generator port registers clocked earliest. Each ECO round routes every
-net again, so a later change to either level moves its slacks by more than
-the round judges. The partition's hold at the SRAM data pins ends at
-+0.025 ns at the fast corner.
+The open items are listed in the README's Status section. Two bear on these
+notes. Each ECO round routes every net again, so a later change to either
+level moves its slacks by more than the round judges. Timed flat, the east
+partitions' registers are clocked 0.09 ns before the top's and the west
+ones 0.03 ns after, and the top's input hold is repaired 0.1 ns past its
+budget to cover that.

@@ -167,3 +167,11 @@ took back 1.84 mW, and the top's total fell by 0.17 mW only. Its cell area
 fell by 32,478 um2: hold buffers by 25,970 um2, clock buffers by 3,522,
 repair buffers by 1,930, antenna diodes by 533, logic by 461 and port
 buffers by 76.
+
+Release run
+-----------
+
+The release run of 4461cc3, whose flow files equal 2424782's, gave the same
+sign-off figures, clock figures and integration figures, and GDS files and
+netlists identical to this build's (``release.rst``). Both levels then
+passed ``signoff run --release``.

@@ -20,7 +20,7 @@ waiting ``MEAS`` sample counts the cycles from its result to the ``MEAS``
 descriptor, and the testbench fails any that is not exactly 9.
 
 Both columns come from the ``latency`` step of the release run of release
-1.0 (commit 7b1f8c4, release.rst), which runs the latency target of
+1.1 (commit 4461cc3, release.rst), which runs the latency target of
 ``tests/latency.mk`` on the released RTL (frozen at commit 740bfe8, with no
 local change under ``rtl``, ``tb`` or ``tests/cases``) and on the final
 netlists that the run's sign-off exported:
@@ -54,7 +54,7 @@ sustained workload, 4,400-cycle window          17,600   480.02 M gates/s 480.02
 The samples are the latency lines of all four runs (feedforward 35 taken and
 37 untaken, branch 269, 261 and 768 ``MEAS``, measure 18, 19 and 772), and
 the counts are the same at both levels. They are the same as on the
-netlists of the release run of d6f1320. The earlier figures of commit
+netlists of the release runs of d6f1320 and of release 1.0 (7b1f8c4). The earlier figures of commit
 2374c0d pooled all twelve runs of the sign-off bench, so their sample counts
 were larger, at the same cycle counts. Apart from Verilator's closing
 summary, the gate-level logs match the RTL logs line for line:
@@ -79,8 +79,8 @@ workload run crosses the PC wrap from 1023 to 0 with no bubble, placing four
 gates in every cycle of its window.
 
 The gate-level build reads the netlists that the sign-off command exported
-from the release run's finished databases, ``fsc_top`` (28,128 instances,
-the four partitions among them) and ``fsc_partition`` (14,458 instances, its
+from the release run's finished databases, ``fsc_top`` (26,114 instances,
+the four partitions among them) and ``fsc_partition`` (14,338 instances, its
 four SRAMs among them, under all four partition instances of the top). They are that run's ``finish`` netlists without the filler
 cells. The standard cells are modelled from the kit's typical Liberty
 without delays, as in the scan shift check, and both SRAMs by the kit's
@@ -105,7 +105,9 @@ registered result, both 256-to-1 condition selects and the next-PC mux to
 both banks' address and enable pins in one cycle. It is the partition's worst
 path after placement, at -0.022 ns before the clock tree and +0.015 ns after
 it (partition_placement.rst).
-In the layout of release 1.0 the partition's worst setup path runs from the
-instruction register (``instruction[43]``) to the lower program bank's
-``A_MEN``, at +0.215 ns, and its worst hold path ends at a frame bank's data
-pin, at +0.025 ns (the release run's partition sign-off).
+In the layout of release 1.1 the partition's worst setup path runs from the
+instruction register (``instruction[41]``) to the instruction register's
+clock gate, at +0.301 ns, and its worst hold path from the load data input
+(``ld_wdata_i[26]``) to its register, at +0.057 ns (the release run's
+partition sign-off). In release 1.0 they ran to the lower program bank's
+``A_MEN`` (+0.215 ns) and to a frame bank's data pin (+0.025 ns).

@@ -1,6 +1,127 @@
 Release runs from a clean checkout
 ==================================
 
+Each release is named by its commit. The repository carries no tags.
+
+======= ======== ==============================================================
+Release Commit   Release run
+======= ======== ==============================================================
+1.1     4461cc3  ``make signoff`` in a clean clone of 4461cc3, unmoved
+1.0     7b1f8c4  ``make signoff`` in a clean clone of bf81652, moved on to
+                 7b1f8c4 before its sign-off steps
+======= ======== ==============================================================
+
+Release 1.1 (commit 4461cc3)
+------------------------------
+
+``make signoff`` ran in a clone of commit 4461cc3 with ``build`` linked to an
+empty folder, on 8 threads, and the clone stayed at that commit from start
+to end. It rebuilt the kit's run-time copy and both levels from synthesis to
+GDS, signed off both levels, ran the project's own checks, the clock
+figures, the integration figures, the latency runs on the final netlists and
+the hand-off. It took 94 minutes and passed every step
+(``build/release/summary.txt``; minutes from each step's log):
+
+.. code-block:: text
+
+  kit                    PASS     0 min
+  partition-gds          PASS    18 min
+  partition-views        PASS     0 min
+  top-gds                PASS    45 min
+  signoff-partition      PASS     7 min
+  signoff-top            PASS    15 min
+  check-withdrawn        PASS     0 min
+  check-floorplan        PASS     0 min
+  check-floorplan-top    PASS     0 min
+  scan-shift-partition   PASS     0 min
+  scan-shift-top         PASS     0 min
+  four-state             PASS     0 min
+  flat-timing            PASS     1 min
+  clock-figures          PASS     1 min
+  integration-figures    PASS     0 min
+  latency                PASS     1 min
+  handoff                PASS     1 min
+  signoff: PASS, every step passed
+
+Both sign-off runs in it ended in SIGNOFF PASS, and so did ``signoff run
+signoff/NAME.toml --release`` at both levels on the same build, each in a
+folder of its own, the partition's started once its sign-off step had
+passed and the top's once the top's had:
+
+.. code-block:: text
+
+  signoff-partition:       SIGNOFF PASS fsc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  signoff-top:             SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  fsc_partition --release: SIGNOFF PASS fsc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  fsc_top --release:       SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check has nothing to compare in a clone, whose folder has no
+locked limits beside it. In the release run's DRC, sign-off leaves out the
+kit's extra rules for a design of over 10,000 cells, and it checks no metal
+density at either level.
+
+The figures that the release recorded in ``runs/signoff.csv`` came from a
+build of 2424782 in the project's own build folder (``clock_first_tree.rst``),
+whose flow files equal 4461cc3's. The release run gave the same sign-off
+figures at both levels, the same clock figures and integration figures, and
+byte-identical GDS, DEF and netlists of both levels' finished databases.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` wrote these 30 files under ``build/handoff/`` from the
+release run's finished databases and sign-off runs, and
+``build/handoff/SHA256SUMS`` holds their checksums (the first 16 digits
+here):
+
+.. code-block:: text
+
+  63c0f944bc9874b1 fsc_partition/fsc_partition.gds
+  04150163722a6170 fsc_partition/fsc_partition.lef
+  4d2e445b0adcd5a5 fsc_partition/fsc_partition.v
+  2e92b4f1206fd38d fsc_partition/fsc_partition_fast.lib
+  67b6620f5054b49e fsc_partition/fsc_partition_fast_1p32V_m40C.spef
+  bd428d9926c4b806 fsc_partition/fsc_partition_func.sdc
+  d6e747ae7fd4d2a1 fsc_partition/fsc_partition_func_resolved.sdc
+  cc607986fc12d072 fsc_partition/fsc_partition_shift.sdc
+  04ce83d90721e7d9 fsc_partition/fsc_partition_shift_resolved.sdc
+  a2f0a1d5f8c80a47 fsc_partition/fsc_partition_slow.lib
+  70bf53926c30c2b5 fsc_partition/fsc_partition_slow_1p08V_125C.spef
+  800c135226c48aa6 fsc_partition/fsc_partition_typ.lib
+  b273127704d2d00c fsc_partition/fsc_partition_typ_1p20V_25C.spef
+  1603100c36d90420 fsc_top/fsc_top.gds
+  a92c383ae34f39c6 fsc_top/fsc_top.lef
+  3e153f358eedab55 fsc_top/fsc_top.v
+  60290273b3a33b2b fsc_top/fsc_top_fast.lib
+  6dc691adaf02e882 fsc_top/fsc_top_fast_1p32V_m40C.spef
+  f6fae800dd223f90 fsc_top/fsc_top_func.sdc
+  bd21838fbb382f30 fsc_top/fsc_top_func_resolved.sdc
+  6679d95a33a89fb3 fsc_top/fsc_top_shift.sdc
+  cea8d00263521ebc fsc_top/fsc_top_shift_resolved.sdc
+  8c29d426871a1930 fsc_top/fsc_top_slow.lib
+  fcb18069c9c46792 fsc_top/fsc_top_slow_1p08V_125C.spef
+  d702380186349215 fsc_top/fsc_top_typ.lib
+  6a7a1980eec7289c fsc_top/fsc_top_typ_1p20V_25C.spef
+  c7dd50e30942130c kit/MANIFEST
+  f01fbc1caac57b39 kit/kit_setup.sh
+  d65e3bff9c3989bf kit/platform_inputs.sha256
+  8a7239d98bc74efa kit/withdrawn_shapes.txt
+
+``make handoff`` on the build of 2424782 gave the same checksum for 27 of
+the 30 files, the GDS and SPEF files among them. The other three are the
+top's Liberty views: ``write_timing_model`` listed the ``clk`` and
+``ctl_clk`` arcs of some pins (``scan_en`` among them) in another order in
+each build. With each pin's timing groups sorted, the views of both builds
+are the same at every corner. Each partition Liberty view rests on the
+kit's own SRAM model of its corner (slow and typical at the cells' corners,
+fast at -55 C against the cells' -40 C) and on the partition's extracted
+wires. Each top Liberty view is an estimate at every corner, because it
+models the partitions by their views.
+
+Figures of this run are in the README's targets table and its table of the
+clock job, in ``doc/integration.rst`` and ``rebanking.rst``. Each README
+figure was compared with the run's reports; they agree.
+
 Release 1.0 (commit 7b1f8c4)
 ------------------------------
 
