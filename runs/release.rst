@@ -118,8 +118,8 @@ fast at -55 C against the cells' -40 C) and on the partition's extracted
 wires. Each top Liberty view is an estimate at every corner, because it
 models the partitions by their views.
 
-Figures of this run are in the README's targets table and its table of the
-clock job, in ``doc/integration.rst`` and ``rebanking.rst``. Each README
+Figures of this run are in the README's targets table and its clock
+distribution table, in ``doc/integration.rst`` and ``rebanking.rst``. Each README
 figure was compared with the run's reports; they agree.
 
 Release 1.0 (commit 7b1f8c4)
