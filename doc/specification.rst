@@ -334,3 +334,69 @@ pins. The top routes signals up to TopMetal1 and puts its power on TopMetal2,
 which joins the partitions' TopMetal1 pins. The static drop limit of 3% (36 mV)
 per rail is shared as 1.5% in the partition and 1.5% at the top, because the
 drops of the two levels add.
+
+ECO provisions
+--------------
+
+Both levels carry spare cells, so that a late change can be made in metal
+alone. The spares are placed in clusters, and every cluster holds the same
+mix. The mix is taken from the changes that this design is likely to need.
+
+=================================== ============================================================
+Change                              Cells
+=================================== ============================================================
+a read-mux bit                      ``sg13g2_mux2_1``, or an ``sg13g2_a21oi_1`` and an inverter
+a sticky status flag                ``sg13g2_sdfrbpq_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand2_2``
+                                    and two ``sg13g2_inv_2``
+a counter clear or compare bit      ``sg13g2_xor2_1`` and ``sg13g2_nor2_2``
+an enable term                      ``sg13g2_nand2_2`` or ``sg13g2_nor2_2`` and an inverter
+slew and hold repair                ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``
+=================================== ============================================================
+
+A cluster therefore holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, one
+each of ``sg13g2_nor2_2``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``,
+``sg13g2_dlygate4sd3_1`` and ``sg13g2_sdfrbpq_1``, and four ``sg13g2_tielo``,
+16 cells and 221.4 um2 in all. The scan flip-flop has an asynchronous reset,
+as every control register of the design does.
+
+Every register of a level must lie within 200 um (Manhattan, cell centre to
+cluster centre) of a complete cluster, so that a change never needs a long
+wire to reach its spares. The placement script covers the registers at a
+reach of 175 um, which leaves 25 um for legalization, and then adds clusters
+where the registers are densest until the spares take 2% of the cell area
+that placement is expected to grow to. Clusters are placed region by region
+from the registers of each unit: in the partition the fetch unit, the
+scheduler, the frame unit and the load and status control, and at the top
+the AXI slave, the shot unit, the readout capture, the crossbar and the
+loader. Registers that no region names get clusters of their own. No cluster
+is placed in the partition's empty north band, since no register is there.
+
+=========== ========= ========= ============= ===================
+Level       Clusters  Cells     Area (um2)    Largest reach (um)
+=========== ========= ========= ============= ===================
+partition   26        416       5,755         PR
+top         TC        TN        TA            TR
+=========== ========= ========= ============= ===================
+
+The spares are created after global placement and before any repair, at a
+free place within 30 um of the wanted one where they displace the least
+logic, and are fixed there (``FIRM``) and marked ``dont_touch``, so that no
+repair, resizing or buffer removal touches them. A cluster in a narrow
+channel is packed into more rows. Every input is tied low through a tie cell
+of at most seven loads, within the cells' fanout limit of 8, and every output
+is left open. A spare flip-flop has its clock, reset, data, scan input and
+scan enable tied low, so it holds 0, stays off the clock tree and is not in
+a scan chain. A flip-flop that an ECO takes gets its clock and reset from
+the nearest leaf net of the ``clk`` and ``rst_n`` trees that drives fewer
+than eight loads, keeps its scan pins tied, and stays out of the chains,
+which the scan shift check allows for spares by name. Spares are counted
+apart from the design's own cells. The sign-off command needs no setting for
+them.
+
+An ECO is made on the finished database. Spares are taken from the nearest
+cluster with enough free cells, their inputs are freed from the tie nets and
+connected, and only the nets whose pins changed are routed. Every other net
+is held as fixed special wiring, shape for shape, while the detailed router
+runs, and gets its own wire back afterwards, so the router neither moves nor
+reads it. No cell is added, removed, moved or resized, and the fill stays.

@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BLOCK ?= fsc_partition
+# An ECO synthesizes a patched copy of the RTL from a folder of its own
+RTL_DIR ?= rtl
 include flow/$(BLOCK)/config.mk
 
 export FLOW_DIR := $(CURDIR)/flow
@@ -100,7 +102,8 @@ $(eval $(call stage_inputs,pdn,$(FLOW_DIR)/$(BLOCK)/pdn.tcl $(FLOW_SCRIPTS)))
 $(PDN_DB): $(FLOORPLAN_DB) $(BLOCK_BUILD_DIR)/pdn/inputs.sha256
 	$(call openroad_stage,pdn)
 
-$(eval $(call stage_inputs,place,$(FLOW_DIR)/$(BLOCK)/place.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_SCRIPTS)))
+$(eval $(call stage_inputs,place,$(FLOW_DIR)/$(BLOCK)/place.tcl $(FLOW_DIR)/lib/scan.tcl \
+  $(FLOW_DIR)/$(BLOCK)/spare.tcl $(FLOW_DIR)/lib/spare.tcl $(FLOW_SCRIPTS)))
 $(PLACE_DB): $(PDN_DB) $(BLOCK_BUILD_DIR)/place/inputs.sha256
 	$(call openroad_stage,place)
 
@@ -146,6 +149,13 @@ view-files:
 	@echo $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(GDS_FILES) \
 	  $(CDL_FILES) $(VERILOG_MODELS)
 
+.PHONY: lef-files gds-files
+lef-files:
+	@echo $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+gds-files:
+	@echo $(GDS_FILES)
+
 # Floorplan and scan check of the placed database, and its own test on a copy
 # with one macro turned round
 SELFTEST_DIR ?= $(CURDIR)/build/selftest/check_floorplan
@@ -173,6 +183,28 @@ check-floorplan-selftest: $(PLACE_DB) $(CHECK_SCRIPT)
 	! CHECK_DB=$(SELFTEST_DIR)/turned.odb CHECK_STAGE=placed $(CHECK_FLOORPLAN) | tee $(SELFTEST_DIR)/check.log
 	grep -q 'FAIL orientation' $(SELFTEST_DIR)/check.log
 	@echo "check-floorplan-selftest: PASS"
+
+
+# Spare checks and their own test, on a copy with a cluster short of a cell,
+# a cluster moved 300 um from the registers that only it reaches and a spare
+# left loose on a clock net, and on a copy thinned to under 1% of spares
+.PHONY: check-spares-selftest
+check-spares-selftest: $(PLACE_DB) $(CHECK_SCRIPT) scripts/check_spares.tcl scripts/break_spares.tcl
+	@mkdir -p $(SELFTEST_DIR)
+	BREAK_FROM=$(PLACE_DB) BREAK_TO=$(SELFTEST_DIR)/spares_broken.odb BREAK_THIN_TO=$(SELFTEST_DIR)/spares_thinned.odb \
+	  timeout 600 openroad -no_init -no_splash -exit $(CURDIR)/scripts/break_spares.tcl 2>&1 | grep '^break_spares:'
+	@echo "check-spares-selftest: expecting failures on broken clusters"
+	! CHECK_DB=$(SELFTEST_DIR)/spares_broken.odb CHECK_STAGE=placed $(CHECK_FLOORPLAN) | tee $(SELFTEST_DIR)/spares_broken.log
+	for name in spare_clusters spare_reach spare_fixed spare_dont_touch spare_tied spare_unused spare_clock; do \
+	  grep -q "FAIL $$name:" $(SELFTEST_DIR)/spares_broken.log || { echo "check-spares-selftest: FAIL no $$name failure"; exit 1; }; \
+	done
+	@echo "check-spares-selftest: expecting a failure on too few spares"
+	! CHECK_DB=$(SELFTEST_DIR)/spares_thinned.odb CHECK_STAGE=placed $(CHECK_FLOORPLAN) | tee $(SELFTEST_DIR)/spares_thinned.log
+	grep -q 'FAIL spare_area:' $(SELFTEST_DIR)/spares_thinned.log
+	@echo "check-spares-selftest: expecting a failure without SPARE_MIX"
+	! env -u SPARE_MIX CHECK_DB=$(PLACE_DB) CHECK_STAGE=placed $(CHECK_FLOORPLAN) | tee $(SELFTEST_DIR)/spares_no_mix.log
+	grep -q 'FAIL SPARE_MIX is not set' $(SELFTEST_DIR)/spares_no_mix.log
+	@echo "check-spares-selftest: PASS"
 
 # Cell growth by class from the placed to the finished database
 .PHONY: cell-growth

@@ -28,13 +28,15 @@ export ROUTE_ANTENNA_ROUNDS ?= 3
 # since the new cells' nets have no parasitics until they are routed. The
 # second round repairs what the first one's cells and routes still miss.
 # Each round routes every net again on its guides, which moved the fast
-# corner's hold on the port band's scan hops by up to 0.03 ns, so the second
-# round keeps a 0.06 ns margin.
+# corner's hold on the port band's scan hops by up to 0.03 ns. With the
+# spare cells, the partition's frame bank input A_DIN[26] lost 0.025 ns to
+# that reroute after a repair to 0.065 ns, so the second round keeps a
+# 0.09 ns margin.
 export ECO_STAGE ?= eco
 export ECO_SETUP_MARGIN ?= 0.02
 export ECO_HOLD_MARGIN ?= 0.02
 ECO_FIRST_HOLD_MARGIN ?= 0.08
-ECO_SECOND_HOLD_MARGIN ?= 0.06
+ECO_SECOND_HOLD_MARGIN ?= 0.09
 # A kit SRAM output loaded over this (pF, seven eighths of its 64 fF limit)
 # gets a buffer at its pin.
 export ECO_SRAM_OUTPUT_LOAD ?= 0.056
@@ -144,3 +146,16 @@ resolved-sdc:
 	    | awk '/^resolve_sdc:|ERROR|Error/ { print; fflush() }'; \
 	  test -s $(RESOLVE_DIR)/$(DESIGN_NAME)_$${mode}_resolved.sdc; \
 	done
+
+# ECO 1, a metal-only change made on the spare cells of the finished layout
+# The stage takes the finished database as it stands, so that a change of
+# the base flow since it was built does not start the base again.
+ECO1_DB := $(BLOCK_BUILD_DIR)/eco1/$(DESIGN_NAME).odb
+export ECO1_FROM ?= finish
+.PHONY: eco1
+eco1: $(ECO1_DB)
+
+$(ECO1_DB): export NUM_CORES := $(ROUTE_THREADS)
+$(eval $(call stage_inputs,eco1,$(FLOW_DIR)/$(BLOCK)/eco1.tcl $(FLOW_DIR)/lib/spare_eco.tcl $(ROUTE_SCRIPTS)))
+$(ECO1_DB): $(BLOCK_BUILD_DIR)/eco1/inputs.sha256 | $(FINISH_DB)
+	$(call openroad_stage,eco1)

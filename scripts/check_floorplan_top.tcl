@@ -337,18 +337,24 @@ proc clock_port {inst pin} {
   return ""
 }
 
+# Spare flops stay out of the chains, with their scan pins tied low
 set plain_flops 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] ne "NULL"} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[$master isSequential]} {
+      incr spare_flops
+    }
+  } elseif {[$master findMTerm SCD] ne "NULL"} {
     incr scan_flops
   } elseif {[$master isSequential] && ![$master isBlock] && ![string match *gcp* [$master getName]]
             && [$master getName] ne [setting LOCKUP_LATCH]} {
     incr plain_flops
   }
 }
-check scan_flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+check scan_flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan, $spare_flops spare flops left out"
 
 set first_stage [setting SCAN_FIRST_STAGE_PATTERN]
 set partition_chains [setting PARTITION_SCAN_CHAINS]
@@ -425,6 +431,9 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
   incr chained $length
 }
 check chained_flops [expr {$chained == $scan_flops}] "$chained of $scan_flops top scan flops in chains"
+
+# Spare cells
+source [file join [file dirname [info script]] check_spares.tcl]
 
 if {$failures > 0} {
   puts "check_floorplan: FAIL ($failures)"

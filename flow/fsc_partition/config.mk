@@ -3,7 +3,7 @@
 export DESIGN_NAME = fsc_partition
 
 # Synthesis
-export VERILOG_FILES = $(addprefix rtl/, \
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
   fsc_clock_gate.sv fsc_reset_sync.sv fsc_sync.sv \
   fsc_program_bank.sv fsc_frame_bank.sv \
   fsc_fetch.sv fsc_frame.sv fsc_scheduler.sv fsc_partition_control.sv \
@@ -74,3 +74,19 @@ export PORT_BUFFER = sg13g2_buf_2
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Spare cells
+# A cluster holds what a late change of a read-mux bit, a sticky flag, a
+# counter bit or an enable term needs, with a buffer and a delay cell for
+# slew and hold repair. Clusters reach every register within SPARE_RADIUS,
+# which leaves 25 um of the 200 um reach for legalization, and fill out
+# SPARE_AREA_SHARE of the cell area that placement grows by SPARE_CELL_GROWTH.
+export SPARE_MIX = sg13g2_inv_2:2 sg13g2_nand2_2:2 sg13g2_nor2_2:1 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 \
+  sg13g2_mux2_1:1 sg13g2_xor2_1:1 sg13g2_buf_4:1 sg13g2_dlygate4sd3_1:1 sg13g2_sdfrbpq_1:1
+export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_ROWS = 3
+export SPARE_RADIUS = 175
+export SPARE_HALO = 10
+export SPARE_SEARCH = 30
+export SPARE_AREA_SHARE = 0.02
+export SPARE_CELL_GROWTH = 1.3

@@ -59,6 +59,9 @@ puts "place: [dict size $muxes] bank muxes and [llength $moved] instruction regi
 # Stitch the scan chains by location
 scan_stitch [flow_env SCAN_CHAINS] [flow_env SCAN_FIRST_STAGE_PATTERN]
 
+# Place and fix the spare cells before repair
+source [file join $::env(FLOW_DIR) fsc_partition spare.tcl]
+
 # Rebuild the buffer trees behind the instruction register
 # Timing-driven placement keeps the buffers of its first repair, made while
 # the cells were still spread far from their final places, and leaves the

@@ -18,6 +18,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 scan_stitch_top [flow_env SCAN_CHAINS] [flow_env PARTITION_SCAN_CHAINS] \
   [flow_env SCAN_FIRST_STAGE_PATTERN] [flow_env LOCKUP_LATCH]
 
+# Place and fix the spare cells before repair
+source [file join $::env(FLOW_DIR) fsc_top spare.tcl]
+
 # Buffer high-fanout nets and repair slew and capacitance
 estimate_parasitics -placement
 repair_design
@@ -57,9 +60,7 @@ puts [format "place: cells %.0f um2 on %.0f um2 of rows in the strip and channel
 # The resets have no input delay, because the constraints bound them with
 # set_max_delay alone, so only they may be listed without one.
 estimate_parasitics -placement
-utl::redirectStringBegin
-check_setup -verbose
-set findings [string trim [utl::redirectStringEnd]]
+set findings [flow_setup_findings]
 set lines [split $findings "\n"]
 if {[regexp {^Warning: There are \d+ input ports missing set_input_delay\.$} [lindex $lines 0]]
     && [lsort [lmap line [lrange $lines 1 end] {string trim $line}]] eq {ctl_rst_n rst_n}} {

@@ -99,10 +99,31 @@ proc flow_read_sdc {} {
 }
 
 # Stop on unconstrained endpoints, unclocked registers and timing loops
-proc flow_check_constraints {} {
+# Findings of check_setup, apart from the spare flip-flops
+# A spare flip-flop's clock pin is tied low until an ECO uses it, so it is
+# listed as unclocked. The finding is dropped when it lists spares alone.
+proc flow_setup_findings {} {
   utl::redirectStringBegin
   check_setup -verbose
-  set log [string trim [utl::redirectStringEnd]]
+  set lines [split [string trim [utl::redirectStringEnd]] "\n"]
+  set kept {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+      set pins [lmap pin [lrange $lines [expr {$index + 1}] [expr {$index + $count}]] {string trim $pin}]
+      if {[llength [lsearch -all -inline -glob $pins spare_*/CLK]] == $count} {
+        puts "flow: $count spare flip-flops have their clock tied off"
+        incr index $count
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  return [string trim [join $kept "\n"]]
+}
+
+proc flow_check_constraints {} {
+  set log [flow_setup_findings]
   if {$log ne ""} {
     puts $log
     error "flow: check_setup found problems with the constraints"

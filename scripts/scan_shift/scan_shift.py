@@ -2,6 +2,7 @@
 # Scan shift simulation
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -300,15 +301,22 @@ class Tracer:
         self.views[name] = view
         return view
 
-    def scan_flops(self, name):
-        """Scan flops in the module and every level below it."""
+    def scan_flops(self, name, outside=(), prefix=""):
+        """Scan flops in the module and every level below it, and those
+        whose names match a pattern of flops kept out of the chains."""
         total = 0
-        for cell, _, _ in self.modules[name].instances:
+        kept_out = []
+        for cell, instance, _ in self.modules[name].instances:
             if cell in self.modules:
-                total += self.scan_flops(cell)
+                inner_total, inner_out = self.scan_flops(cell, outside, f"{prefix}{instance}/")
+                total += inner_total
+                kept_out.extend(inner_out)
             elif self.cells.get(cell, {}).get("kind") == "flop":
-                total += 1
-        return total
+                if any(fnmatch.fnmatchcase(instance, pattern) for pattern in outside):
+                    kept_out.append(prefix + instance)
+                else:
+                    total += 1
+        return total, kept_out
 
     def plain_flops(self, name):
         found = []
@@ -583,6 +591,8 @@ def main():
                         help="active-low reset port, pulsed between a fill and an unload of the chains")
     parser.add_argument("--without-reset",
                         help="lines of MODULE REGISTER, * allowed: registers that keep their value through reset")
+    parser.add_argument("--outside", action="append", default=[],
+                        help="instance name pattern of scan flops that no chain holds, such as spares")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--report", help="a flow log with 'scan: chain N has M flops' lines")
@@ -619,8 +629,11 @@ def main():
 
     # Trace every chain
     tracer = Tracer(modules, cells, args.scan_out)
-    scan_flops = tracer.scan_flops(args.top)
-    note(f"{args.top} holds {scan_flops} scan flops")
+    scan_flops, kept_out = tracer.scan_flops(args.top, args.outside)
+    note(f"{args.top} holds {scan_flops} scan flops for the chains")
+    if kept_out:
+        note(f"{len(kept_out)} scan flops kept out of the chains by name ({', '.join(args.outside)}), "
+             f"first {kept_out[0]}")
     problems = Problems()
     plain = tracer.plain_flops(args.top)
     if plain:

@@ -1,0 +1,69 @@
+Spare cells of release 1.2
+==========================
+
+Both levels gained spare clusters in the placement stage, between global
+placement and the first repair (doc/specification.rst, ECO provisions). The
+first placements of the clusters broke two things, which these runs found
+and fixed. All runs are on 8 threads, on the flow of release 1.1 with the
+spare cells added, before the 1.2 commits.
+
+Program channel overflow
+------------------------
+
+The first partition run placed each cluster on the register position that
+reached the most registers, and global routing then overflowed:
+
+.. code-block:: text
+
+  spare: 22 clusters reach every register within 175 um, 26 in all for 5755 um2 of spares (221.4 um2 a cluster)
+  Total wire overflow:   3
+  Bottleneck:            (2, 55, 66)
+  Error: groute.tcl, 35 route: global route overflows by 3 at groute
+
+The bottleneck gcell is at x 396 to 403 um and y 475 to 482 um, on Metal2 at
+the lower edge of the second program bank, where the bank's read pins drop
+into the program channel. Release 1.1 had its bottleneck in the same gcell
+with no overflow. Three clusters sat in the channel, on top of the
+instruction register bits and bank muxes that placement had put midway
+between the two banks' read pins. Legalization pushed those cells aside,
+onto the channel's wires.
+
+Each cluster now goes to the free place, within 30 um of the first one
+found, that holds the least cell area after global placement, counted in
+10 um bins (``spare_crowding`` in ``flow/lib/spare.tcl``). With that change
+the same netlist routed globally without overflow:
+
+========================== ============== ============== ==========
+Partition, global route    Overflow       Setup (ns)     Hold (ns)
+========================== ============== ============== ==========
+release 1.1                0              -0.049         +0.021
+clusters on registers      3              --             --
+clusters where least logic 0              +0.075         +0.032
+========================== ============== ============== ==========
+
+Narrow channel at the top
+-------------------------
+
+A trial of the top on release 1.1's partition views stopped in placement:
+
+.. code-block:: text
+
+  Error: place.tcl, 22 spare: no free place for a cluster near (1296901, 1846410)
+
+The registers there sit in the 19.7 um channel between ``u_part0`` and
+``u_part1``. A cluster packed into twelve rows is 16.8 um wide, but the
+search stepped 5 um at a time along the row and never hit the 2.9 um window
+in which it fits. A cluster that overhangs the end of a row is now slid into
+the row. The trial then placed 41 clusters, two of them in that channel, and
+routed globally without overflow. Its placement slack was +0.047 ns setup
+and -0.665 ns hold, against +0.048 and -0.661 ns for release 1.1.
+
+Closure rounds
+--------------
+
+The partition's second closure round repaired hold to +0.065 ns, and its
+route of every net then left +0.040 ns at the fast corner, at
+``u_frame.u_frame_low.u_sram/A_DIN[26]``. Release 1.1 had gone from +0.064
+to +0.068 ns in the same round. Sign-off reads about 0.01 ns less than the
+flow, so the round's hold margin was raised from 0.06 to 0.09 ns, which
+leaves room for the reroute's drift of up to 0.03 ns.
