@@ -16,6 +16,7 @@ SIGNOFF := timeout 3600 signoff run
         clock-partition abstract-partition eco-partition views-top floorplan-top pdn-top place-top \
         clock-top groute-top route-top finish-top signoff-top \
         check-floorplan check-floorplan-placed check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest \
+        check-spares-selftest check-spares-top-selftest \
         pictures early-partition early-top ci ci-signoff ci-flow
 
 # Run-time platform
@@ -139,6 +140,14 @@ check-floorplan-top: place-top
 check-floorplan-top-selftest: place-top
 	$(BLOCK_MAKE) BLOCK=fsc_top check-floorplan-selftest
 
+
+# Spare cell checks' own tests on copies of the placed databases
+check-spares-selftest: place-partition
+	$(BLOCK_MAKE) BLOCK=fsc_partition check-spares-selftest
+
+check-spares-top-selftest: place-top
+	$(BLOCK_MAKE) BLOCK=fsc_top check-spares-selftest
+
 # Pictures of the placed layout of each level
 pictures: place-partition place-top
 	$(BLOCK_MAKE) BLOCK=fsc_partition picture
@@ -158,10 +167,14 @@ ci: ci-signoff ci-flow
 ci-signoff:
 	$(SIGNOFF) signoff/fsc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 	$(SIGNOFF) signoff/fsc_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_partition
+	$(MAKE) --no-print-directory eco1-sources
+	$(SIGNOFF) signoff/fsc_top_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_top_eco1
+	$(SIGNOFF) signoff/fsc_partition_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_partition_eco1
 
 ci-flow: check-withdrawn-selftest place-partition check-floorplan-placed check-floorplan-selftest \
-         synth-top check-withdrawn early-partition early-top \
-         four-state four-state-selftest scan-shift-partition scan-shift-selftest handoff-selftest
+         check-spares-selftest synth-top check-withdrawn early-partition early-top \
+         four-state four-state-selftest scan-shift-partition scan-shift-selftest handoff-selftest \
+         compare-masks-selftest eco1-pins-selftest
 
 # Project checks that the sign-off command does not make
 include checks.mk
@@ -171,6 +184,9 @@ include tests/latency.mk
 
 # Layout pictures from the GDS files
 include scripts/pictures.mk
+
+# ECO 1 on the spare cells of both levels
+include eco.mk
 
 # Full rebuild, sign-off and hand-off views
 include release.mk

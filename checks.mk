@@ -10,9 +10,12 @@ CHECKS_PLATFORM := build/platform/ihp-sg13g2
 CHECKS_STAGES := place clock groute route eco finish
 
 .PHONY: antenna-probe scan-shift-partition scan-shift-top scan-shift-selftest four-state four-state-selftest \
-        flat-timing flat-timing-selftest flat-timing-estimate clock-figures clock-figures-selftest
+        flat-timing flat-timing-selftest flat-timing-estimate clock-figures clock-figures-selftest \
+        compare-masks compare-masks-selftest
 
 # Scan shift settings
+# Spare flip-flops hold their clock and scan pins tied until an ECO uses one,
+# so no chain holds them, and a flop used by an ECO stays out of the chains.
 # Chains are stitched in placement, so every later database holds them. The
 # check takes the latest one.
 SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
@@ -26,7 +29,8 @@ SCAN_SHIFT_LIBS := sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_512x64_c2_bm_bist_
 SCAN_SHIFT_UNRESET := scripts/scan_shift/registers_without_reset.txt
 SCAN_SHIFT = timeout 1800 python3 scripts/scan_shift/scan_shift.py \
   $(foreach lib,$(SCAN_SHIFT_LIBS),--liberty $(CHECKS_PLATFORM)/lib/$(lib).lib) \
-  --clock clk --hold scan_en=1 --hold test_mode=1 --reset rst_n --without-reset $(SCAN_SHIFT_UNRESET)
+  --clock clk --hold scan_en=1 --hold test_mode=1 --reset rst_n --without-reset $(SCAN_SHIFT_UNRESET) \
+  --outside 'spare_*'
 WRITE_NETLIST = timeout 600 openroad -no_init -no_splash -exit scripts/scan_shift/write_netlist.tcl 2>&1 \
   | grep -E '^write_netlist:|ERROR'
 
@@ -382,3 +386,128 @@ integration-figures:
 	} > $(INTEGRATION_FIGURES_DIR)/figures.txt.tmp
 	@mv $(INTEGRATION_FIGURES_DIR)/figures.txt.tmp $(INTEGRATION_FIGURES_DIR)/figures.txt
 	@echo "integration-figures: table in $(INTEGRATION_FIGURES_DIR)/figures.txt"
+
+# Mask comparison settings
+# An empty COMPARE_MASKS_TOP takes the single top cell that both files share.
+COMPARE_MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+COMPARE_MASKS = timeout 1800 $(COMPARE_MASKS_PYTHON) scripts/compare_masks.py
+COMPARE_MASKS_BASE ?=
+COMPARE_MASKS_ECO ?=
+COMPARE_MASKS_TOP ?=
+COMPARE_MASKS_REPORT ?= $(CHECKS_DIR)/compare_masks/report.csv
+
+# Compare two GDS files layer by layer, and fail on any change outside the
+# metal and via layers
+compare-masks:
+	@test -n "$(COMPARE_MASKS_BASE)" -a -n "$(COMPARE_MASKS_ECO)" \
+	  || { echo "compare-masks: FAIL set COMPARE_MASKS_BASE and COMPARE_MASKS_ECO"; exit 1; }
+	@mkdir -p $(dir $(COMPARE_MASKS_REPORT))
+	$(COMPARE_MASKS) --base $(COMPARE_MASKS_BASE) --eco $(COMPARE_MASKS_ECO) \
+	  $(if $(COMPARE_MASKS_TOP),--top $(COMPARE_MASKS_TOP)) --report $(COMPARE_MASKS_REPORT)
+
+# Copy one kit cell into a GDS of its own at a given database unit, with an
+# optional box given as layer, datatype and corners in um
+COMPARE_MASKS_SELFTEST_DIR := $(CHECKS_DIR)/compare_masks_selftest
+COMPARE_MASKS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+compare_masks_copy = $(COMPARE_MASKS_PYTHON) -c 'import sys; import klayout.db as db; \
+  kit = db.Layout(); kit.read(sys.argv[1]); layout = db.Layout(); layout.dbu = float(sys.argv[3]); \
+  cell = layout.create_cell(sys.argv[2]); cell.copy_tree(kit.cell(sys.argv[2])); box = sys.argv[5:]; \
+  cell.shapes(layout.layer(int(box[0]), int(box[1]))).insert(db.DBox(*map(float, box[2:]))) if box else None; \
+  layout.write(sys.argv[4]); print("compare-masks-selftest: wrote", sys.argv[4])' $(COMPARE_MASKS_CELLS)
+compare_masks_case = $(COMPARE_MASKS) --base $(COMPARE_MASKS_SELFTEST_DIR)/inv_1.gds \
+  --eco $(COMPARE_MASKS_SELFTEST_DIR)/$(1).gds --report $(COMPARE_MASKS_SELFTEST_DIR)/$(1).csv \
+  | tee $(COMPARE_MASKS_SELFTEST_DIR)/$(1).log
+
+# Compare sg13g2_inv_1 with itself and with changed copies, and expect each
+# result for its own reason
+compare-masks-selftest:
+	@rm -rf $(COMPARE_MASKS_SELFTEST_DIR)
+	@mkdir -p $(COMPARE_MASKS_SELFTEST_DIR)
+	@$(compare_masks_copy) sg13g2_inv_1 0.001 $(COMPARE_MASKS_SELFTEST_DIR)/inv_1.gds
+	@$(compare_masks_copy) sg13g2_inv_1 0.001 $(COMPARE_MASKS_SELFTEST_DIR)/gatpoly.gds 5 0 3.0 0.0 4.0 0.5
+	@$(compare_masks_copy) sg13g2_inv_1 0.001 $(COMPARE_MASKS_SELFTEST_DIR)/metal3.gds 30 0 0.0 1.0 2.0 1.5
+	@$(compare_masks_copy) sg13g2_inv_1 0.0005 $(COMPARE_MASKS_SELFTEST_DIR)/fine_grid.gds
+	@$(compare_masks_copy) sg13g2_inv_1 0.001 $(COMPARE_MASKS_SELFTEST_DIR)/unnamed.gds 255 0 0.0 1.0 2.0 1.5
+	@$(compare_masks_copy) sg13g2_buf_1 0.001 $(COMPARE_MASKS_SELFTEST_DIR)/buf_1.gds
+	@echo "compare-masks-selftest: expecting a pass with no layer changed on sg13g2_inv_1 against itself"
+	$(call compare_masks_case,inv_1)
+	grep -q '^compare_masks: PASS no layer differs$$' $(COMPARE_MASKS_SELFTEST_DIR)/inv_1.log
+	test $$(grep -c ',same,0.000000,0,0$$' $(COMPARE_MASKS_SELFTEST_DIR)/inv_1.csv) -eq 9
+	test $$(wc -l < $(COMPARE_MASKS_SELFTEST_DIR)/inv_1.csv) -eq 10
+	@echo "compare-masks-selftest: expecting a failure on a 0.5 um2 box added on GatPoly"
+	! $(call compare_masks_case,gatpoly)
+	grep -q '^compare_masks: FAIL base layers differ: GatPoly.drawing 5/0 0.500000 um2$$' \
+	  $(COMPARE_MASKS_SELFTEST_DIR)/gatpoly.log
+	@echo "compare-masks-selftest: expecting a pass that lists a 1 um2 box added on Metal3"
+	$(call compare_masks_case,metal3)
+	grep -q '^compare_masks: PASS only metal and via layers differ: Metal3.drawing 30/0 1.000000 um2$$' \
+	  $(COMPARE_MASKS_SELFTEST_DIR)/metal3.log
+	grep -q '^30,0,Metal3.drawing,metal,differs,1.000000,1,0$$' $(COMPARE_MASKS_SELFTEST_DIR)/metal3.csv
+	@echo "compare-masks-selftest: expecting a pass with no layer changed on a copy at a 0.5 nm database unit"
+	$(call compare_masks_case,fine_grid)
+	grep -q 'database units differ, so both files are compared at 0.0005 um' $(COMPARE_MASKS_SELFTEST_DIR)/fine_grid.log
+	grep -q '^compare_masks: PASS no layer differs$$' $(COMPARE_MASKS_SELFTEST_DIR)/fine_grid.log
+	@echo "compare-masks-selftest: expecting a failure on a box added on layer 255, which the kit does not name"
+	! $(call compare_masks_case,unnamed)
+	grep -q '^compare_masks: FAIL layers the kit does not name: 255/0$$' $(COMPARE_MASKS_SELFTEST_DIR)/unnamed.log
+	@echo "compare-masks-selftest: expecting a failure on sg13g2_buf_1 against sg13g2_inv_1"
+	! $(call compare_masks_case,buf_1)
+	grep -q '^compare_masks: FAIL different top cells: ' $(COMPARE_MASKS_SELFTEST_DIR)/buf_1.log
+	@echo "compare-masks-selftest: expecting a failure on a missing file"
+	! $(call compare_masks_case,missing)
+	grep -q '^compare_masks: FAIL cannot read .*/missing.gds: no such file$$' $(COMPARE_MASKS_SELFTEST_DIR)/missing.log
+	test ! -e $(COMPARE_MASKS_SELFTEST_DIR)/missing.csv
+	@echo "compare-masks-selftest: PASS"
+
+# Exception trace settings
+# The trace reads the top's sign-off run and the constraints resolved on its
+# finished database, so it follows make signoff-top.
+TRACE_EXCEPTIONS_DIR ?= $(CHECKS_DIR)/exceptions
+TRACE_EXCEPTIONS_OUT ?= build/signoff_top/full
+TRACE_EXCEPTIONS_DB ?= build/fsc_top/finish/fsc_top.odb
+TRACE_EXCEPTIONS_PARTITION_DIR ?= build/fsc_top/partition
+TRACE_EXCEPTIONS_LIBS ?= $(FLAT_TIMING_LIBS_slow_1p08V_125C) $(TRACE_EXCEPTIONS_PARTITION_DIR)/fsc_partition_slow.lib
+TRACE_EXCEPTIONS_BASELINE ?=
+TRACE_EXCEPTIONS_SELFTEST_DIR = $(TRACE_EXCEPTIONS_DIR)/selftest
+trace_exceptions = timeout 3600 tclsh scripts/trace_exceptions.tcl $(TRACE_EXCEPTIONS_OUT) $(1)/resolved $(1)/$(2) \
+  -libs "$(TRACE_EXCEPTIONS_LIBS)" $(3) 2>&1 | tee $(1)/$(2).log
+
+# Resolve the port budgets of both modes into a folder of the trace
+trace_exceptions_resolve = rm -rf $(1)/resolved && $(MAKE) --no-print-directory -f flow/block.mk BLOCK=fsc_top resolved-sdc \
+  RESOLVE_DB=$(abspath $(TRACE_EXCEPTIONS_DB)) RESOLVE_PARASITICS=$(abspath $(TRACE_EXCEPTIONS_OUT))/parasitics \
+  RESOLVE_DIR=$(abspath $(1))/resolved PARTITION_DIR=$(abspath $(TRACE_EXCEPTIONS_PARTITION_DIR))
+
+.PHONY: trace-exceptions trace-exceptions-selftest
+
+# Trace every excepted endpoint of the top to its written exception
+trace-exceptions:
+	@mkdir -p $(TRACE_EXCEPTIONS_DIR)
+	$(call trace_exceptions_resolve,$(TRACE_EXCEPTIONS_DIR))
+	$(call trace_exceptions,$(TRACE_EXCEPTIONS_DIR),top,$(if $(TRACE_EXCEPTIONS_BASELINE),-baseline $(TRACE_EXCEPTIONS_BASELINE)))
+
+# Trace the constraints as written, then a copy of the shift SDC without the
+# hold false path of rst_n. Every pin that the dropped line changes must then
+# be left unexplained, and no other.
+trace-exceptions-selftest:
+	@rm -rf $(TRACE_EXCEPTIONS_SELFTEST_DIR)
+	@mkdir -p $(TRACE_EXCEPTIONS_SELFTEST_DIR)
+	sed '/^set_false_path -hold -from \[get_ports rst_n\]$$/d' constraints/fsc_top_shift.sdc \
+	  > $(TRACE_EXCEPTIONS_SELFTEST_DIR)/fsc_top_shift.sdc
+	test $$(diff constraints/fsc_top_shift.sdc $(TRACE_EXCEPTIONS_SELFTEST_DIR)/fsc_top_shift.sdc | grep -c '^<') -eq 1
+	$(call trace_exceptions_resolve,$(TRACE_EXCEPTIONS_SELFTEST_DIR))
+	@echo "trace-exceptions-selftest: expecting a pass on the constraints as written"
+	$(call trace_exceptions,$(TRACE_EXCEPTIONS_SELFTEST_DIR),full)
+	grep -q '^trace_exceptions: PASS$$' $(TRACE_EXCEPTIONS_SELFTEST_DIR)/full.log
+	awk -F'\t' '$$1 == "shift" && $$3 == "set_false_path" && $$4 == "fsc_top_shift.sdc:56" && $$5 == "changed" { print $$2 }' \
+	  $(TRACE_EXCEPTIONS_SELFTEST_DIR)/full/attribution.tsv | sort > $(TRACE_EXCEPTIONS_SELFTEST_DIR)/dropped_line.txt
+	test -s $(TRACE_EXCEPTIONS_SELFTEST_DIR)/dropped_line.txt
+	@echo "trace-exceptions-selftest: expecting a failure on a shift SDC without one exception"
+	! $(call trace_exceptions,$(TRACE_EXCEPTIONS_SELFTEST_DIR),dropped,shift=$(TRACE_EXCEPTIONS_SELFTEST_DIR)/fsc_top_shift.sdc)
+	grep -q '^trace_exceptions: unexplained: shift [^ ]*/RESET_B (timed otherwise than under the resolved SDC, where .*set_false_path at fsc_top_shift_resolved.sdc:[0-9]* select it)$$' \
+	  $(TRACE_EXCEPTIONS_SELFTEST_DIR)/dropped.log
+	grep -q '^trace_exceptions: FAIL [0-9]* endpoints are not explained by a written exception$$' \
+	  $(TRACE_EXCEPTIONS_SELFTEST_DIR)/dropped.log
+	awk '{ print $$1 == "shift" ? $$2 : "other mode " $$0 }' $(TRACE_EXCEPTIONS_SELFTEST_DIR)/dropped/unexplained.txt \
+	  | sort > $(TRACE_EXCEPTIONS_SELFTEST_DIR)/unexplained.txt
+	cmp $(TRACE_EXCEPTIONS_SELFTEST_DIR)/dropped_line.txt $(TRACE_EXCEPTIONS_SELFTEST_DIR)/unexplained.txt
+	@echo "trace-exceptions-selftest: PASS"

@@ -306,7 +306,7 @@ Control-domain registers
 =========== ========== ====== ============ =====================================
 Address     Name       Access Reset        Content
 =========== ========== ====== ============ =====================================
-0x00000     ``ID``     RO     0x46534301   identification
+0x00000     ``ID``     RO     0x46534302   identification, revision 2 (ECO 1)
 0x00004     ``STATUS`` RO     --           bit 0: the core is in reset, as seen
                                            on ``ctl_clk``
 =========== ========== ====== ============ =====================================
@@ -338,7 +338,8 @@ base + 0x2000 + 8f + 4           ``FRAME``          RW     --         detuning i
 base + 0x2800 + 4q, q = 0 to 63  ``LINE``           RW     q mod 8    bits 2:0: the generator line of local
                                                                       qubit q
 base + 0x2900                    ``GATES``          RO     0          gates retired since the last shot start
-base + 0x2904                    ``STATE``          RO     0          bit 0: running; bits 25:16: PC
+base + 0x2904                    ``STATE``          RO     0          bit 0: running; bit 1: stalled (ECO 1);
+                                                                      bits 25:16: PC
 ================================ ================== ====== ========== ==========================================
 
 A 64-bit ``PROGRAM`` or ``FRAME`` word is written in two accesses. A write to
@@ -348,6 +349,28 @@ has one holding register for every partition and both memories, changed only
 by low-half writes that return OKAY, and cleared by the core reset. Each read
 reads the whole word from memory and returns the half addressed. A write to a
 read-only register returns SLVERR and has no effect.
+
+``ID`` bits 7:0 give the revision. Revision 1 (0x46534301) is the base layout
+of release 1.2 and every earlier release. Revision 2 (0x46534302) is the same
+layout with ECO 1, which adds the revision and the stall flag below.
+
+``STATE`` bit 1 is a sticky stall flag (ECO 1). It is set at each ``clk`` edge
+that ends a cycle in which the partition's descriptor register holds a
+descriptor that is not transferred, that is, ``desc_valid_o`` is high and the
+partition's registered copy of ``desc_ready_i`` is low. A shot start clears it
+at the edge at which it clears ``GATES``, the second ``clk`` edge after the
+partition's ``run_start_i`` pulse begins. The core reset clears it. Once set,
+it stays set through the rest of the shot and after the shot ends, until the
+next shot start or reset. Each partition has its own flag.
+
+=========================================== ==========================================
+Requests that meet at one edge              Outcome
+=========================================== ==========================================
+a stall and a shot start                    the flag is set: a stall is never lost
+a stall and the core reset                  the reset wins: the flag is 0
+a ``STATE`` read and a stall                the read returns the flag as it was before
+                                            the edge, and the next read returns 1
+=========================================== ==========================================
 
 ``PROGRAM``, ``FRAME`` and ``LINE`` accesses of a partition from a shot
 start until that partition has finished the shot (``STATE`` bit 0 reads 1)

@@ -3,7 +3,7 @@
 # Run as: klayout -zz -r scripts/layout_picture.py -rd source=DEF -rd image=PNG
 #   -rd platform=DIR -rd lefs="FILE ..." [-rd size=PIXELS]
 # or as: $PYTHON_EXE scripts/layout_picture.py --gds FILE --image PNG
-#   [--size PIXELS] [--small PNG] [--small-size PIXELS] [--lyp FILE]
+#   [--size PIXELS] [--small PNG] [--small-size PIXELS] [--lyp FILE] [--marks FILE]
 
 import argparse
 import os
@@ -15,6 +15,8 @@ import pya
 GDS_LAYERS = ["Metal1.drawing", "Metal2.drawing", "Metal3.drawing", "Metal4.drawing", "Metal5.drawing",
               "TopMetal1.drawing", "TopMetal2.drawing", "SRAM.drawing"]
 BOUNDARY_LAYER = 189
+MARK_SIDE = 25.0
+MARK_COLOURS = {False: 0x0000ff, True: 0xff00ff}
 
 
 def fail(message):
@@ -30,6 +32,30 @@ def save_picture(view, box, image, size):
     print(f"layout_picture: wrote {image} ({width} x {height} px)")
 
 
+def read_marks(path):
+    if not os.path.isfile(path):
+        fail(f"cannot read {path}")
+    marks = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                if len(fields) != 7:
+                    raise ValueError
+                x0, y0, x1, y1 = (float(field) for field in fields[1:5])
+                cells, used = int(fields[5]), int(fields[6])
+            except ValueError:
+                fail(f"{path} line {number} is not a name, a box in um, a cell count and a count in use: {line.strip()}")
+            if x1 <= x0 or y1 <= y0 or cells < 1 or not 0 <= used <= cells:
+                fail(f"{path} line {number} has an empty box or wrong counts: {line.strip()}")
+            marks.append((fields[0], pya.DBox(x0, y0, x1, y1), used > 0))
+    if not marks:
+        fail(f"{path} holds no marks")
+    return marks
+
+
 def draw_gds(arguments):
     from klayout import lay
 
@@ -41,10 +67,12 @@ def draw_gds(arguments):
     parser.add_argument("--small-size", type=int, default=600)
     parser.add_argument("--lyp", default=os.path.join(os.environ.get("PDK_ROOT", ""),
                                                       "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
+    parser.add_argument("--marks")
     options = parser.parse_args(arguments)
     for path in (options.gds, options.lyp):
         if not os.path.isfile(path):
             fail(f"cannot read {path}")
+    marks = read_marks(options.marks) if options.marks else []
     start = time.time()
 
     # Read the GDS into a view of its single top cell
@@ -131,6 +159,37 @@ def draw_gds(arguments):
                 annotation.main_xalign = lay.Annotation.AlignLeft
                 annotation.main_yalign = lay.Annotation.AlignBottom
                 view.insert_annotation(annotation)
+
+    # Mark the spare clusters
+    # Grow each box to at least 25 um, or 2% of the layout's larger side,
+    # because a cluster three rows high would vanish in the small picture.
+    # The marks go on layers 10000 and 10001, which the kit leaves free.
+    if marks:
+        side = max(MARK_SIDE, 0.02 * max(box.width(), box.height()))
+        outside = [name for name, cluster, _ in marks if not box.contains(cluster.p1) or not box.contains(cluster.p2)]
+        if outside:
+            fail(f"{len(outside)} marks lie outside {top.name}, such as {' '.join(outside[:5])}")
+        for used, colour in MARK_COLOURS.items():
+            mark_layer = layout.layer(10000 + int(used), 0)
+            for name, cluster, in_use in marks:
+                if in_use != used:
+                    continue
+                width = max(cluster.width(), side)
+                height = max(cluster.height(), side)
+                left = min(max(cluster.center().x - width / 2, box.left), box.right - width)
+                bottom = min(max(cluster.center().y - height / 2, box.bottom), box.top - height)
+                top.shapes(mark_layer).insert(pya.DBox(left, bottom, left + width, bottom + height))
+            properties = lay.LayerProperties()
+            properties.source = f"{10000 + int(used)}/0@1"
+            properties.name = "spare clusters in use" if used else "spare clusters"
+            properties.frame_color = colour
+            properties.fill_color = colour
+            properties.dither_pattern = 1
+            properties.width = 3
+            view.insert_layer(view.end_layers(), properties)
+        used_count = sum(1 for _, _, in_use in marks if in_use)
+        print(f"layout_picture: marked {len(marks)} spare clusters at least {side:.0f} um wide, "
+              f"{used_count} with cells in use in magenta, the rest in blue")
 
     # Write the large picture and the small one
     view.zoom_box(box)

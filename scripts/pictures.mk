@@ -9,8 +9,14 @@ PICTURE_DIR ?= build/pictures
 PICTURE_SIZE ?= 1600
 PICTURE_SMALL_SIZE ?= 600
 PICTURE_DRAW = timeout 600 $(PICTURE_PYTHON) $(PICTURE_SCRIPT) --size $(PICTURE_SIZE) --small-size $(PICTURE_SMALL_SIZE)
+PICTURE_SPARES_SCRIPT := $(dir $(PICTURE_SCRIPT))spare_clusters.tcl
+PICTURE_SPARES_PARTITION_DB ?= build/fsc_partition/eco1/fsc_partition.odb
+PICTURE_SPARES_PARTITION_GDS ?= build/fsc_partition/eco1/fsc_partition.gds
+PICTURE_SPARES_TOP_DB ?= build/fsc_top/eco1/fsc_top.odb
+PICTURE_SPARES_TOP_GDS ?= build/fsc_top/eco1/fsc_top.gds
+PICTURE_SPARES_CLUSTERS = timeout 600 openroad -no_init -no_splash -exit $(PICTURE_SPARES_SCRIPT)
 
-.PHONY: pictures-gds
+.PHONY: pictures-gds pictures-spares
 
 pictures-gds: $(PICTURE_DIR)/fsc_top_gds.png $(PICTURE_DIR)/fsc_top_gds_small.png \
   $(PICTURE_DIR)/fsc_partition_gds.png $(PICTURE_DIR)/fsc_partition_gds_small.png
@@ -25,3 +31,30 @@ $(PICTURE_DIR)/fsc_partition_gds.png $(PICTURE_DIR)/fsc_partition_gds_small.png 
 	@mkdir -p $(PICTURE_DIR)
 	$(PICTURE_DRAW) --gds $(PICTURE_PARTITION_GDS) --image $(PICTURE_DIR)/fsc_partition_gds.png \
 	  --small $(PICTURE_DIR)/fsc_partition_gds_small.png
+
+# Spare clusters of each level, marked over its GDS
+# The databases carry their own libraries, so no LEF is read.
+pictures-spares: $(PICTURE_DIR)/fsc_top_spares.png $(PICTURE_DIR)/fsc_top_spares_small.png \
+  $(PICTURE_DIR)/fsc_partition_spares.png $(PICTURE_DIR)/fsc_partition_spares_small.png
+
+# List each level's clusters
+$(PICTURE_DIR)/fsc_partition_spares.txt: $(PICTURE_SPARES_PARTITION_DB) $(PICTURE_SPARES_SCRIPT)
+	@mkdir -p $(PICTURE_DIR)
+	set -o pipefail; SPARE_DB=$(PICTURE_SPARES_PARTITION_DB) SPARE_OUT=$@ $(PICTURE_SPARES_CLUSTERS) 2>&1 \
+	  | grep -E '^spare_clusters:|ERROR|Error'
+
+$(PICTURE_DIR)/fsc_top_spares.txt: $(PICTURE_SPARES_TOP_DB) $(PICTURE_SPARES_SCRIPT)
+	@mkdir -p $(PICTURE_DIR)
+	set -o pipefail; SPARE_DB=$(PICTURE_SPARES_TOP_DB) SPARE_OUT=$@ $(PICTURE_SPARES_CLUSTERS) 2>&1 \
+	  | grep -E '^spare_clusters:|ERROR|Error'
+
+# Draw each level with its clusters marked
+$(PICTURE_DIR)/fsc_partition_spares.png $(PICTURE_DIR)/fsc_partition_spares_small.png &: \
+  $(PICTURE_SPARES_PARTITION_GDS) $(PICTURE_DIR)/fsc_partition_spares.txt $(PICTURE_SCRIPT)
+	$(PICTURE_DRAW) --gds $(PICTURE_SPARES_PARTITION_GDS) --marks $(PICTURE_DIR)/fsc_partition_spares.txt \
+	  --image $(PICTURE_DIR)/fsc_partition_spares.png --small $(PICTURE_DIR)/fsc_partition_spares_small.png
+
+$(PICTURE_DIR)/fsc_top_spares.png $(PICTURE_DIR)/fsc_top_spares_small.png &: \
+  $(PICTURE_SPARES_TOP_GDS) $(PICTURE_DIR)/fsc_top_spares.txt $(PICTURE_SCRIPT)
+	$(PICTURE_DRAW) --gds $(PICTURE_SPARES_TOP_GDS) --marks $(PICTURE_DIR)/fsc_top_spares.txt \
+	  --image $(PICTURE_DIR)/fsc_top_spares.png --small $(PICTURE_DIR)/fsc_top_spares_small.png

@@ -27,7 +27,9 @@ LATENCY_SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG1
 # Every register and memory starts at random values, as at power-up. The
 # testbench releases both resets for eight cycles before it asserts them, so
 # that each synchronizer drives an edge to every reset pin.
-LATENCY_PLUSARGS := +period_ns=$(LATENCY_PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+$(LATENCY_SEED)
+LATENCY_EXTRA_PLUSARGS ?=
+LATENCY_PLUSARGS := +period_ns=$(LATENCY_PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+$(LATENCY_SEED) \
+  $(LATENCY_EXTRA_PLUSARGS)
 
 LATENCY_VERILATOR = timeout 1800 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -j $(LATENCY_THREADS) -CFLAGS -O1 --top-module fsc_top_tb -o bench
