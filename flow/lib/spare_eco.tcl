@@ -476,6 +476,11 @@ proc spare_eco_finish {stage_dir} {
   set design [flow_env DESIGN_NAME]
   set routed [spare_eco_route $stage_dir]
   puts "eco: [llength $::spare_eco_used] spare cells used, $routed nets routed"
+
+  # Keep the used spares out of later repairs too
+  foreach name $::spare_eco_used {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  }
   flow_save_stage eco1
   write_def [file join $stage_dir $design.def]
   write_verilog [file join $stage_dir $design.v]
