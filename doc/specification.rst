@@ -375,7 +375,7 @@ is placed in the partition's empty north band, since no register is there.
 =========== ========= ========= ============= ===================
 Level       Clusters  Cells     Area (um2)    Largest reach (um)
 =========== ========= ========= ============= ===================
-partition   26        416       5,755         PR
+partition   28        448       6,198         178.5
 top         TC        TN        TA            TR
 =========== ========= ========= ============= ===================
 
@@ -387,10 +387,12 @@ channel is packed into more rows. Every input is tied low through a tie cell
 of at most seven loads, within the cells' fanout limit of 8, and every output
 is left open. A spare flip-flop has its clock, reset, data, scan input and
 scan enable tied low, so it holds 0, stays off the clock tree and is not in
-a scan chain. A flip-flop that an ECO takes gets its clock and reset from
-the nearest leaf net of the ``clk`` and ``rst_n`` trees that drives fewer
-than eight loads, keeps its scan pins tied, and stays out of the chains,
-which the scan shift check allows for spares by name. Spares are counted
+a scan chain. A flip-flop that an ECO takes gets its clock, reset and scan
+enable from the nearest leaf net of the ``clk``, ``rst_n`` and ``scan_en``
+trees that drives fewer than eight loads, and its own output as scan input.
+It so keeps its value through a shift, every input pin of it is timed, and
+it stays out of the chains, which the scan shift check allows for spares by
+name. Spares are counted
 apart from the design's own cells. The sign-off command needs no setting for
 them.
 

@@ -13,6 +13,20 @@ fsc_partition,setup_slack_ns,0.190816
 fsc_partition,synth_cells,9309
 fsc_partition,timed_endpoints,11986
 fsc_partition,wire_length_um,1.17422e+06
+fsc_partition_eco1,bench_ff_latency_cycles,10
+fsc_partition_eco1,bench_mgates_per_s,480.02
+fsc_partition_eco1,cell_area_um2,261930
+fsc_partition_eco1,core_area_um2,1.45678e+06
+fsc_partition_eco1,die_area_um2,1.50906e+06
+fsc_partition_eco1,excepted_endpoints,0
+fsc_partition_eco1,exceptions,4
+fsc_partition_eco1,hold_slack_ns,0.039594
+fsc_partition_eco1,period_ns,8.333
+fsc_partition_eco1,power_mw,8.73247
+fsc_partition_eco1,setup_slack_ns,0.190818
+fsc_partition_eco1,synth_cells,9347
+fsc_partition_eco1,timed_endpoints,11992
+fsc_partition_eco1,wire_length_um,1.17499e+06
 fsc_top,bench_ff_latency_cycles,10
 fsc_top,bench_mgates_per_s,480.02
 fsc_top,cell_area_um2,393424

@@ -65,5 +65,27 @@ The partition's second closure round repaired hold to +0.065 ns, and its
 route of every net then left +0.040 ns at the fast corner, at
 ``u_frame.u_frame_low.u_sram/A_DIN[26]``. Release 1.1 had gone from +0.064
 to +0.068 ns in the same round. Sign-off reads about 0.01 ns less than the
-flow, so the round's hold margin was raised from 0.06 to 0.09 ns, which
-leaves room for the reroute's drift of up to 0.03 ns.
+flow, so the round's hold margin was raised from 0.06 to 0.09 ns, to leave
+room for the reroute's drift of up to 0.03 ns. The run with 0.09 ns ended at
++0.040 ns at the same pin: the round repairs hold on placement estimates of
+the nets that it touches, and there the path already met 0.09 ns. A third
+run repaired hold on the round's extracted parasitics and then routed only
+the nets that the repair touched. Its detailed route left 187 violations at
+the new cells' pins and did not finish within its time limit, so it was
+stopped.
+
+The base therefore ends at +0.040 ns hold in the partition, inside the
+specification's target of 0 or better but under release 1.2's +0.05 ns. It
+stands as an open item in ``signoff/pending`` and the README. The flow
+keeps the margin of 0.09 ns, which costs nothing against 0.06 ns.
+
+======================= ============ ============ ===================================
+Partition, finished     Setup (ns)   Hold (ns)    Hold endpoint
+======================= ============ ============ ===================================
+release 1.1             +0.301       +0.057       ``load_data[26]``
+1.2, margin 0.06 ns     +0.191       +0.040       ``u_frame.u_frame_low.u_sram/A_DIN[26]``
+1.2, margin 0.09 ns     +0.191       +0.040       the same
+======================= ============ ============ ===================================
+
+The finished figures are the flow's own final report at the slow and fast
+corners; the sign-off run of the 1.2 base reads +0.0396 ns for hold.

@@ -321,6 +321,7 @@ proc spare_eco_route {stage_dir} {
   foreach name $blockers {
     spare_eco_touch [$block findNet $name]
   }
+  set patches [spare_eco_patches [file join $stage_dir kept.def]]
   set touched [dict values $::spare_eco_touched]
   foreach net $touched {
     if {[$net getWire] ne "NULL"} {
@@ -328,9 +329,13 @@ proc spare_eco_route {stage_dir} {
     }
     $net clearGuides
   }
-  set held [spare_eco_hold]
+  set held [spare_eco_hold $patches]
   puts "eco: [llength $held] nets held as they are, [llength $touched] nets to route"
   global_route -allow_congestion -verbose
+
+  # A touched net's new route can break an antenna rule, and no diode may be
+  # added: the global routes of such nets get layer jumpers instead
+  repair_antennas -jumper_only
   detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter [flow_env ROUTE_END_ITER] \
     -no_pin_access -verbose 1
   set violations [drt::detailed_route_num_drvs]
@@ -340,6 +345,8 @@ proc spare_eco_route {stage_dir} {
     $net getName
   }]
   puts "eco: detailed route left $violations violations, [llength $unrouted] touched nets without wires"
+  set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
+  puts "eco: $antennas nets break an antenna rule after the route (antenna.rpt)"
   if {$violations > 0 || [llength $unrouted] > 0} {
     error "eco: the touched nets did not route cleanly: $violations violations, unrouted $unrouted"
   }
@@ -414,8 +421,57 @@ proc spare_eco_pin_blockers {reach} {
   return $blockers
 }
 
-# Hold every routed net that the ECO does not touch as special wiring
-proc spare_eco_hold {} {
+# Patches of every routed net, as net name and a list of layer and box
+# The router's patches (RECT in DEF) are wire entries that the path iterator
+# does not return, and the Tcl interface cannot decode them, so they are read
+# from a DEF written for the purpose. A patch left out of the held wiring is
+# invisible to the router, which then routes into it.
+proc spare_eco_patches {def_file} {
+  write_def $def_file
+  set patches {}
+  set in_nets 0
+  set net ""
+  set count 0
+  set file [open $def_file]
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    }
+    if {[string first RECT $line] < 0} {
+      continue
+    }
+    if {![regexp {(?:\+ ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+| STYLE \d+| MASK \d+)* \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+           $line -> layer x y dx1 dy1 dx2 dy2]} {
+      error "eco: unread patch of $net in $def_file: $line"
+    }
+    dict lappend patches $net [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    incr count
+  }
+  close $file
+  if {!$in_nets} {
+    error "eco: no NETS section in $def_file"
+  }
+  file delete $def_file
+  foreach name [dict keys $patches] {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      error "eco: net $name of $def_file is not in the database"
+    }
+  }
+  puts "eco: $count router patches on [dict size $patches] nets read from $def_file"
+  return $patches
+}
+
+# Hold every routed net that the ECO does not touch as special wiring, its
+# router patches included
+proc spare_eco_hold {patches} {
+  set tech [[ord::get_db] getTech]
   set held {}
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -440,6 +496,16 @@ proc spare_eco_hold {} {
         } else {
           odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
         }
+      }
+    }
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL"} {
+          error "eco: patch of [$net getName] on unknown layer $layer"
+        }
+        odb::dbSBox_create $special $tech_layer $x0 $y0 $x1 $y1 COREWIRE
       }
     }
     set guides {}
