@@ -376,8 +376,14 @@ is placed in the partition's empty north band, since no register is there.
 Level       Clusters  Cells     Area (um2)    Largest reach (um)
 =========== ========= ========= ============= ===================
 partition   28        448       6,198         178.5
-top         TC        TN        TA            TR
+top         41        656       9,076         169.0
 =========== ========= ========= ============= ===================
+
+The table gives the figures that the floorplan checks (``make
+check-floorplan`` and ``make check-floorplan-top``) print for the release
+1.2 base. At placement the spares take 2.86% of the partition's and 2.75%
+of the top's own standard-cell area, and at the finished database 2.42%
+and 2.36%, since the repairs and the clock tree add cells.
 
 The spares are created after global placement and before any repair, at a
 free place within 30 um of the wanted one where they displace the least

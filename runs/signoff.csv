@@ -42,3 +42,18 @@ fsc_top,setup_slack_ns,0.192458
 fsc_top,synth_cells,18494
 fsc_top,timed_endpoints,22650
 fsc_top,wire_length_um,3.83494e+06
+fsc_top_eco1,bench_ff_latency_cycles,10
+fsc_top_eco1,bench_mgates_per_s,480.02
+fsc_top_eco1,cell_area_um2,393424
+fsc_top_eco1,core_area_um2,7.43142e+06
+fsc_top_eco1,die_area_um2,7.54846e+06
+fsc_top_eco1,excepted_endpoints,5342
+fsc_top_eco1,exceptions,12
+fsc_top_eco1,hold_slack_ns,0.096709
+fsc_top_eco1,max_delays_ns,64.999
+fsc_top_eco1,period_ns,8.333
+fsc_top_eco1,power_mw,45.3124
+fsc_top_eco1,setup_slack_ns,0.192458
+fsc_top_eco1,synth_cells,18465
+fsc_top_eco1,timed_endpoints,22650
+fsc_top_eco1,wire_length_um,3.83544e+06

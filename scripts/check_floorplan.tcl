@@ -143,19 +143,8 @@ foreach bterm [$block getBTerms] {
 }
 check south_pins [expr {$signal_pins > 0 && [llength $misplaced] == 0}] \
   "$signal_pins signal pins, [llength $misplaced] off the south edge or above Metal5 [lrange $misplaced 0 4]"
-set wires_above 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
-          && [[$decoder getLayer] getRoutingLevel] > $top_level} {
-        incr wires_above
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] signal_wires.tcl]
+set wires_above [signal_wire_shapes_above $block $top_level]
 check signal_wires [expr {$wires_above == 0}] "$wires_above signal wire shapes above Metal5"
 
 # Every flop a scan flop, in exactly the expected chains

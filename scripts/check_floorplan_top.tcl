@@ -180,16 +180,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 check signal_pins [expr {[llength $high_pins] == 0}] "[llength $high_pins] signal pins above TopMetal1"
-set wires_above 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr wires_above
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] signal_wires.tcl]
+set wires_above [signal_wire_shapes_above $block $top_level]
 check signal_wires [expr {$wires_above == 0}] "$wires_above signal wire shapes above TopMetal1"
 foreach name {VDD VSS} {
   set bterm [$block findBTerm $name]
@@ -286,6 +278,8 @@ check reach/generator_ports [expr {[llength $pairs] > 0 && $spread <= $depth}] \
     [llength $pairs] $spread $depth [farthest $pairs]]
 
 # Every top flop a scan flop, and sixteen chains through the partitions
+# Chains and clocks are traced through buffers and delay cells, which the
+# finished database has on scan paths (hold repair) and in the clock tree.
 proc next_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -294,7 +288,7 @@ proc next_loads {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[next_loads $output]
@@ -312,7 +306,7 @@ proc next_loads {net} {
 }
 proc clock_port {inst pin} {
   set net [[$inst findITerm $pin] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -328,7 +322,7 @@ proc clock_port {inst pin} {
     set master [[$driver getMaster] getName]
     if {[string match *gcp* $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       return ""

@@ -53,22 +53,55 @@ lassign $bit_0_term bit_0_gate bit_0_pin
 puts "eco: ID bit 0 enters [$bit_0_gate getName]/$bit_0_pin, local read select [$select getName]"
 
 # Take one cluster near the AXI slave's read data
-set needs {sg13g2_nand2_2 2 sg13g2_inv_2 2 sg13g2_o21ai_1 1}
+set needs {sg13g2_nand2_2 2 sg13g2_inv_2 2 sg13g2_o21ai_1 1 sg13g2_buf_4 1}
 lassign [spare_eco_centre [list $address $decode $data_0 $data_1 $bit_0_gate]] x y
 set cluster [spare_eco_cluster $x $y $needs]
 puts "eco: cluster $cluster"
 
+# Share one load of request_addr[2]
+# Its register already drives eight loads, the cells' fanout limit, and the
+# change reads it twice. A spare buffer takes both new loads, and the old
+# ID bit 0 term, which the change leaves without a load, gives up its load
+# of request_addr[2] below.
+set address_copy [spare_eco_take $cluster sg13g2_buf_4]
+set address_net [spare_eco_new_net eco1_request_addr_2]
+spare_eco_connect $address_copy A $q([$address getName])
+spare_eco_connect $address_copy X $address_net
+
 # Read bit 0 as core_in_reset_seen when request_addr[2] is high, else 0
+set old_bit_0 [[$bit_0_gate findITerm $bit_0_pin] getNet]
+set old_term [spare_eco_driver_cell $old_bit_0]
 set bit_0_gate_low [spare_eco_take $cluster sg13g2_nand2_2]
 set bit_0_inverter [spare_eco_take $cluster sg13g2_inv_2]
 set bit_0_low [spare_eco_new_net eco1_id_0_low]
 set bit_0 [spare_eco_new_net eco1_id_0]
-spare_eco_connect $bit_0_gate_low A $q([$address getName])
+spare_eco_connect $bit_0_gate_low A $address_net
 spare_eco_connect $bit_0_gate_low B $q([$in_reset getName])
 spare_eco_connect $bit_0_gate_low Y $bit_0_low
 spare_eco_connect $bit_0_inverter A $bit_0_low
 spare_eco_connect $bit_0_inverter Y $bit_0
 spare_eco_connect $bit_0_gate $bit_0_pin $bit_0
+
+# The old term now drives nothing: move its request_addr[2] input to
+# core_in_reset_seen, which it already reads, so that it holds a constant
+# and the register keeps eight loads
+set loads [lmap iterm [$old_bit_0 getITerms] {
+  if {![$iterm isInputSignal]} continue
+  $iterm
+}]
+if {$old_term eq "" || [llength $loads] > 0} {
+  error "eco: the old ID bit 0 term still has [llength $loads] loads"
+}
+set moved 0
+foreach iterm [$old_term getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] eq $q([$address getName])} {
+    spare_eco_connect $old_term [[$iterm getMTerm] getName] $q([$in_reset getName])
+    incr moved
+  }
+}
+if {$moved != 1} {
+  error "eco: the old ID bit 0 term [$old_term getName] reads request_addr\[2\] on $moved pins, expected 1"
+}
 
 # Read bit 1 as 1 in an ID read
 # The read data's bit 1 becomes the old bit 1 or an ID read, that is
@@ -88,7 +121,7 @@ spare_eco_connect $read_gate Y $id_read_low
 spare_eco_connect $old_inverter A $old
 spare_eco_connect $old_inverter Y $old_low
 spare_eco_connect $bit_1_gate A1 $id_read_low
-spare_eco_connect $bit_1_gate A2 $q([$address getName])
+spare_eco_connect $bit_1_gate A2 $address_net
 spare_eco_connect $bit_1_gate B1 $old_low
 spare_eco_connect $bit_1_gate Y $bit_1
 
