@@ -157,6 +157,7 @@ set cell_classes {
                                                             eco_*_diode_*}                   any
   {SRAM macros}      {RM_IHPSG13_*}                        {*}                               any
   partitions         {fsc_partition}                       {u_part*}                         any
+  {spare cells}      {sg13g2_*}                            {spare_*}                         any
 }
 
 # Count each class's cells and their area, at the corner that gives areas
@@ -179,7 +180,12 @@ if {$level ne "flat" && [info exists ::env(CLOCK_FIGURES_AREAS)]} {
     set name [get_full_name $instance]
     set cell [get_property $instance ref_name]
     set found {}
+    # A spare cell, used or not, counts as a spare alone
+    set spare [string match spare_* $name]
     foreach {class cells names drives} $cell_classes {
+      if {($class eq "spare cells") != $spare} {
+        continue
+      }
       if {$class ni $found && [matches $cells $cell] && [matches $names $name]
           && ($drives eq "any" || [drives_clock $instance] == ($drives eq "clock"))} {
         lappend found $class

@@ -50,6 +50,26 @@ set sta_gated_clock_checks_enabled 1
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set problems [string trim [sta::redirect_string_end]]
+
+# Spare flip-flops have their clock pins tied low on purpose
+# (doc/specification.rst, ECO provisions): a list of unclocked pins that
+# holds spare clock pins alone is no problem, and is counted instead.
+set lines [split $problems \n]
+set kept {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+    set pins [lmap pin [lrange $lines [expr {$index + 1}] [expr {$index + $count}]] {string trim $pin}]
+    set spares [lsearch -all -inline -regexp $pins {^([^/]+/)?spare_[a-z]+_\d+_sdfrbpq_1_\d+/CLK$}]
+    if {[llength $spares] == $count} {
+      puts "flat_timing: $count spare flip-flops have their clock tied off"
+      incr index $count
+      continue
+    }
+  }
+  lappend kept $line
+}
+set problems [string trim [join $kept \n]]
 if {$problems ne ""} {
   foreach line [split $problems \n] {
     puts "flat_timing: $line"
