@@ -18,6 +18,41 @@ the top's finished database and clock stage log, the sign-off runs of both
 levels, ``make integration-figures``, ``make flat-timing``, the scan shift
 checks and ``make handoff``.
 
+Release 1.2: ECO 1 and spare cells
+----------------------------------
+
+The hand-off of release 1.2 is the ECO 1 layout of both levels. ECO 1 was
+made in metal alone on the release 1.2 base: every cell, its place and the
+fill are the base's, and only Metal1 to Metal5 and Via1 to Via4 differ
+(``runs/eco1.rst``). The outline, pins, pin order, power pins and clock
+trees are those of the base, and the partition's LEF pins are the base's
+shape for shape.
+
+- Software tells the parts apart by ``ID``: 0x46534302 (revision 2) is the
+  ECO 1 layout, 0x46534301 the base and every earlier release.
+- Each partition's ``STATE`` bit 1 is a sticky stall flag, set by a
+  descriptor held against a low ready on its generator port and cleared by
+  a shot start or the core reset (interface document, Core-domain registers
+  and memories).
+  A driver that wants to know whether a shot lost time to a slow generator
+  reads it after the shot's end. It reads 0 after a core reset.
+- The flag's flip-flop is in no scan chain. It keeps its value through a
+  shift, and its stuck-at faults are not covered by the chains.
+- Spare cells for later metal-only changes: each partition holds 28 spare
+  clusters and the top 41, each of two ``sg13g2_inv_2``, two
+  ``sg13g2_nand2_2``, one each of ``sg13g2_nor2_2``, ``sg13g2_a21oi_1``,
+  ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+  ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_sdfrbpq_1``, with
+  their tie cells. ECO 1 took six cells of ``spare_frame_0`` in each
+  partition and six of ``spare_axi_0`` at the top; every other cluster is
+  complete. Spares are named ``spare_<region>_<n>_<cell>_<k>``, fixed,
+  ``dont_touch``, inputs tied low, outputs open, and their flip-flops are
+  clocked by nothing (doc/specification.rst, ECO provisions). A timing
+  tool reports the unused spare flip-flops as unclocked registers; that is
+  expected.
+- The spare cells take 2.42% of the partition's and 2.36% of the top's own
+  standard-cell area, and are counted apart from the design's own cells.
+
 Outline and pins
 ----------------
 

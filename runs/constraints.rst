@@ -211,6 +211,66 @@ five are gone and the net change is three. Antenna repair can move the figure
 by two for each diode that it adds to or removes from the ``shift`` reset
 tree, without any change to the constraints.
 
+Release 1.2
+-----------
+
+The constraints are unchanged. ``make trace-exceptions`` on the top's ECO 1
+sign-off run (build of 8624280 in the project's own build folder, which the
+release run of release 1.2 repeats as ``trace-exceptions`` and
+``trace-exceptions-eco1``) traced all 5,342 counts to the same eight path
+exceptions and found no unexplained endpoint (``unexplained.txt`` is
+empty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC line
+     - Register ``RESET_B``
+     - Synchronizer first stage ``D``
+     - Partition ``rst_n``
+     - Antenna diode ``A``
+     - Bypass mux ``A1``
+     - Total
+   * - ``fsc_top_func.sdc:76``, ``:77``
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
+     - 2 each
+   * - ``fsc_top_func.sdc:78``, ``:79``
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
+     - 2 each
+   * - ``fsc_top_shift.sdc:55``, ``:56``
+     - 2,564
+     - 1
+     - 4
+     - 4
+     - 0
+     - 2,573 each
+   * - ``fsc_top_shift.sdc:57``, ``:58``
+     - 93
+     - 1
+     - 0
+     - 0
+     - 0
+     - 94 each
+
+Against release 1.1's 5,350, the eight fewer counts are four antenna
+diodes, each matched by lines 55 and 56: release 1.1 had ``ANTENNA_325`` to
+``ANTENNA_328`` on one core reset net, and the 1.2 layout has no diode on
+the reset trees besides those at the partitions' pins. The four diodes
+that remain are those at the partitions' ``rst_n`` pins
+(``partition_diode_799``, ``_1699``, ``_2513`` and ``_3411``). The register
+count is release 1.1's: the spare flip-flops have their reset pins tied
+low, so no exception reaches them, and the stall flag's flip-flop is in the
+partition, which the top times by its view. The trace of the ECO run read
+the partition's base views, whose pins equal the ECO views'.
+
 Tracing the exceptions yourself
 -------------------------------
 

@@ -44,6 +44,10 @@ partition, density 0.45   f36945d  global route     +0.053   0.000    -0.046   3
 partition, density 0.35   f36945d  global route     -0.076   -0.076   +0.002   25        --    258,073      `partition_placement.rst`_
 partition, designed tree  2424782  sign-off         +0.301   0.000    +0.057   0         0     253,394      `clock_first_tree.rst`_
 top, designed tree        2424782  sign-off         +0.357   0.000    +0.083   0         0     384,573      `clock_first_tree.rst`_
+partition, spare cells    4664a60  sign-off         +0.191   0.000    +0.040   0         0     261,930      `spare_cells.rst`_
+top, spare cells          4664a60  sign-off         +0.192   0.000    +0.097   0         0     393,424      `spare_cells.rst`_
+partition, ECO 1          6cfc1ba  sign-off         +0.191   0.000    +0.040   --        0     261,930      `eco1.rst`_
+top, ECO 1                8624280  sign-off         +0.192   0.000    +0.097   --        0     393,424      `eco1.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. (b) is the sixth pass's routed
@@ -92,3 +96,5 @@ failing test. CI runs the coverage check from commit 27ed34a on.
 .. _top_seventh_pass.rst: top_seventh_pass.rst
 .. _release.rst: release.rst
 .. _clock_first_tree.rst: clock_first_tree.rst
+.. _spare_cells.rst: spare_cells.rst
+.. _eco1.rst: eco1.rst

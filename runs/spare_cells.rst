@@ -89,3 +89,56 @@ release 1.1             +0.301       +0.057       ``load_data[26]``
 
 The finished figures are the flow's own final report at the slow and fast
 corners; the sign-off run of the 1.2 base reads +0.0396 ns for hold.
+
+Release 1.2 base
+----------------
+
+The build of 4664a60 on 8 threads, whose flow files equal those of the
+release commit, gave these figures. The spare figures are the floorplan
+checks' (``make check-floorplan``, ``make check-floorplan-top``), the
+overflow the global route stage's, and the slacks the sign-off runs'.
+
+=========================================== ==================== ====================
+Figure                                      Partition            Top
+=========================================== ==================== ====================
+Spare clusters, cells (tie cells of them)   28, 448 (112)        41, 656 (164)
+Spare area                                  6,198 um2            9,076 um2
+Share of own cell area, placed              2.86%                2.75%
+Share of own cell area, finished            2.42%                2.36%
+Farthest register from a complete cluster   178.5 um             169.0 um
+Global-route overflow                       0                    0
+Utilization, finished                       51.8%                --
+Setup, slow corner                          +0.191 ns            +0.192 ns
+Hold, fast corner                           +0.0396 ns           +0.097 ns
+Sign-off                                    SIGNOFF PASS         SIGNOFF PASS
+=========================================== ==================== ====================
+
+Clock arrival spread
+--------------------
+
+The clock distribution of release 1.1 is unchanged, but with the spares
+its routed register arrival spread grew (``make clock-figures`` on the
+netlists and parasitics that ``signoff run ... --only parasitics`` wrote
+from this build, late arrivals at the slow corner; the ECO's sign-off
+outputs give the same arrivals):
+
+=============================== ========================== ==========================
+Spread of ``clk`` registers     Release 1.1                Release 1.2 base
+=============================== ========================== ==========================
+partition alone                 0.305 ns (1.898 to 2.203)  0.420 ns (1.909 to 2.328)
+top alone                       0.253 ns (3.211 to 3.464)  0.505 ns (3.055 to 3.560)
+flat                            0.436 ns                   0.623 ns
+=============================== ========================== ==========================
+
+In the partition the latest registers are the ``frame_data`` bits in the
+channel between the SRAM pairs (2.317 to 2.328 ns), a branch that release
+1.1 already found the latest; the earliest are ``u_fetch.result_value``
+bits (1.909 ns). At the top the earliest are the readout result and
+capture registers at the west end (3.055 to 3.064 ns), and the latest
+``request_wdata`` (3.51 ns) and two single registers at 3.558 and 3.560 ns.
+The top's clock stage had estimated 3.186 to 3.583 ns. These spreads break
+release 1.1's own bars of 0.40 ns a level and 0.50 ns flat, though not a
+limit of the specification: sign-off's port skew on the ECO layouts,
+whose clock trees are the base's, is 0.184 ns in the partition and 0.204 ns
+at the top against 0.5 ns. The cause in the
+channels has not been traced further; it stands open in the README.
