@@ -6,10 +6,138 @@ Each release is named by its commit. The repository carries no tags.
 ======= ======== ==============================================================
 Release Commit   Release run
 ======= ======== ==============================================================
+1.2     3c55540  ``make signoff`` in a clean clone of 3c55540 beside the
+                 locked limits, unmoved
 1.1     4461cc3  ``make signoff`` in a clean clone of 4461cc3, unmoved
 1.0     7b1f8c4  ``make signoff`` in a clean clone of bf81652, moved on to
                  7b1f8c4 before its sign-off steps
 ======= ======== ==============================================================
+
+Release 1.2 (commit 3c55540)
+----------------------------
+
+``make signoff`` ran in a clone of commit 3c55540 at ``/work/release12``,
+beside the locked limits, with ``build`` linked to an empty folder, on 8
+threads, and the clone stayed at that commit from start to end. It rebuilt
+the kit's run-time copy and both levels of the base from synthesis to GDS,
+made ECO 1 on both (the patched sources' synthesis, the partition's ECO and
+its views, the top's ECO), signed off the base and the ECO at both levels,
+and ran the project's own checks on both. It started at 15:11 and ended at
+18:04, 173 minutes, and passed all 32 steps (``build/release/summary.txt``;
+minutes from the log of the longer steps):
+
+.. code-block:: text
+
+  kit                    PASS
+  partition-gds          PASS    25 min
+  partition-views        PASS
+  top-gds                PASS    61 min
+  eco1-synth             PASS
+  partition-eco1         PASS
+  partition-eco1-views   PASS
+  top-eco1               PASS
+  signoff-partition      PASS     9 min
+  signoff-top            PASS    19 min
+  signoff-partition-eco1 PASS    10 min
+  signoff-top-eco1       PASS    20 min
+  compare-masks          PASS     4 min
+  check-withdrawn        PASS
+  check-floorplan        PASS
+  check-floorplan-top    PASS
+  check-floorplan-eco1   PASS
+  scan-shift-partition   PASS
+  scan-shift-top         PASS
+  scan-shift-eco1        PASS
+  four-state             PASS
+  four-state-eco1        PASS
+  flat-timing            PASS
+  flat-timing-eco1       PASS
+  clock-figures          PASS
+  clock-figures-eco1     PASS
+  trace-exceptions       PASS
+  trace-exceptions-eco1  PASS
+  integration-figures    PASS
+  latency                PASS
+  latency-eco1           PASS
+  handoff                PASS
+  signoff: PASS, every step passed
+
+The four sign-off steps, and ``signoff run signoff/NAME.toml --release`` on
+the same build in folders of their own, each started once the step that it
+needs had passed (runs of 4 threads beside the release run's 8):
+
+.. code-block:: text
+
+  signoff-partition:              SIGNOFF PASS fsc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  signoff-top:                    SIGNOFF PASS fsc_top: 31 passed; not applicable: frozen, rebuilt, faults
+  signoff-partition-eco1:         SIGNOFF PASS fsc_partition_eco1: 31 passed; not applicable: rebuilt, levels, faults
+  signoff-top-eco1:               SIGNOFF PASS fsc_top_eco1: 32 passed; not applicable: rebuilt, faults
+  fsc_partition --release:        SIGNOFF PASS fsc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  fsc_top --release:              SIGNOFF PASS fsc_top: 31 passed; not applicable: frozen, rebuilt, faults
+  fsc_partition_eco1 --release:   SIGNOFF PASS fsc_partition_eco1: 31 passed; not applicable: rebuilt, levels, faults
+  fsc_top_eco1 --release:         SIGNOFF PASS fsc_top_eco1: 32 passed; not applicable: rebuilt, faults
+
+The lock comparison ran and passed in every one of them (``lock: 2 of 2
+items passed`` at the partition's, ``3 of 3`` at the top's), which release
+1.1's clone, away from the locked limits, had left out. The checks that ran
+at the base partition are lock, size, design, structure, placement,
+crossings, antenna, grid, bench, coverage, equiv, parasitics, corners,
+slack, electrical, clocks, constrained, exceptions, sdc, macros, rtl,
+power, routing, gatesim, ir, lvs, mutants, drc, goals and record; the
+top's add levels, and each ECO configuration adds frozen. In the release
+run's DRC, sign-off leaves out the kit's extra rules for a design of over
+10,000 cells, and it checks no metal density at either level.
+
+The figures recorded in ``runs/signoff.csv`` came from the builds of
+4664a60 (base), 6cfc1ba (partition ECO) and 8624280 (top ECO) in the
+project's own build folder, whose flow files equal 3c55540's for those
+stages; the release run's record checks compared them and passed. The
+release run's finished and ECO GDS files and DEF of both levels equal that
+build's byte for byte. ``trace-exceptions`` and ``trace-exceptions-eco1``
+each traced 5,342 excepted endpoints to the written exceptions, with none
+unexplained (``constraints.rst``).
+
+The 30 hand-off files of ``make handoff`` are the ECO 1 layout's. 27 of
+them equal those of ``make handoff`` on the project's own build; the other
+three are the top's Liberty views, whose ``clk`` and ``ctl_clk`` arcs
+``write_timing_model`` lists in a run-dependent order, as in release 1.1.
+Their checksums (the first 16 digits):
+
+.. code-block:: text
+
+  a58d9408fcf3103c  fsc_partition/fsc_partition.gds
+  963c1560300f8fcd  fsc_partition/fsc_partition.lef
+  079d94ff2ffb6825  fsc_partition/fsc_partition.v
+  b384524ec24caa9e  fsc_partition/fsc_partition_fast.lib
+  80dfddd3a5058b6a  fsc_partition/fsc_partition_fast_1p32V_m40C.spef
+  bd428d9926c4b806  fsc_partition/fsc_partition_func.sdc
+  c2c3ee50af50198d  fsc_partition/fsc_partition_func_resolved.sdc
+  cc607986fc12d072  fsc_partition/fsc_partition_shift.sdc
+  32eb1f00fd95a5f3  fsc_partition/fsc_partition_shift_resolved.sdc
+  b11153a508d5e585  fsc_partition/fsc_partition_slow.lib
+  44ebd8255bada7e9  fsc_partition/fsc_partition_slow_1p08V_125C.spef
+  83f1eb7e9c167262  fsc_partition/fsc_partition_typ.lib
+  ada7c5c5a6e31894  fsc_partition/fsc_partition_typ_1p20V_25C.spef
+  55207c6abf4b60b2  fsc_top/fsc_top.gds
+  a92c383ae34f39c6  fsc_top/fsc_top.lef
+  da5db54b96d1421b  fsc_top/fsc_top.v
+  299d652aa993dd75  fsc_top/fsc_top_fast.lib
+  621fa194ca668165  fsc_top/fsc_top_fast_1p32V_m40C.spef
+  f6fae800dd223f90  fsc_top/fsc_top_func.sdc
+  0a92f313ca306f35  fsc_top/fsc_top_func_resolved.sdc
+  6679d95a33a89fb3  fsc_top/fsc_top_shift.sdc
+  63e09be68d81dabe  fsc_top/fsc_top_shift_resolved.sdc
+  0cfe8db75c01d17c  fsc_top/fsc_top_slow.lib
+  c6dbff4e6d899a63  fsc_top/fsc_top_slow_1p08V_125C.spef
+  cf1800cd4f4b0e72  fsc_top/fsc_top_typ.lib
+  cadd327c5469852c  fsc_top/fsc_top_typ_1p20V_25C.spef
+  c7dd50e30942130c  kit/MANIFEST
+  f01fbc1caac57b39  kit/kit_setup.sh
+  d65e3bff9c3989bf  kit/platform_inputs.sha256
+  8a7239d98bc74efa  kit/withdrawn_shapes.txt
+
+Figures of this run are in the README's targets table and release 1.2
+table, in ``eco1.rst``, ``spare_cells.rst`` and ``constraints.rst``.
 
 Release 1.1 (commit 4461cc3)
 ------------------------------

@@ -120,7 +120,8 @@ The clock distribution of release 1.1 is unchanged, but with the spares
 its routed register arrival spread grew (``make clock-figures`` on the
 netlists and parasitics that ``signoff run ... --only parasitics`` wrote
 from this build, late arrivals at the slow corner; the ECO's sign-off
-outputs give the same arrivals):
+outputs, and the release run's ``clock-figures`` step on the base, give
+the same arrivals):
 
 =============================== ========================== ==========================
 Spread of ``clk`` registers     Release 1.1                Release 1.2 base

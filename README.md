@@ -27,12 +27,54 @@ Each release is named by its commit. The repository carries no tags.
 |---|---|---|---|
 | 1.0 | 7b1f8c4 | `make signoff` in a clean clone of bf81652 that was moved on to 7b1f8c4, which changes only `runs/signoff.csv`, before its sign-off steps | SIGNOFF PASS at both levels, with `--release` |
 | 1.1 | 4461cc3 | `make signoff` in a clean clone of 4461cc3, unmoved from start to end | SIGNOFF PASS at both levels, with `--release` |
+| 1.2 | 3c55540 | `make signoff` in a clean clone of 3c55540 beside the locked limits, unmoved from start to end | SIGNOFF PASS for the base and ECO 1 at both levels, in the run and with `--release` |
 
 Release 1.0 stays buildable from its commit. Release 1.1 changes the clock
 distribution of both levels, the clock wire estimate, the ECO's input hold
 margin (0.25 to 0.1 ns), the global route's stop on overflow, the hand-off's
 GDS and SPEF headers and the release steps. The RTL, constraints, floorplan
-and power grid are those of 1.0. runs/release.rst records both release runs and the hand-off checksums.
+and power grid are those of 1.0. Release 1.2 adds the spare cells of both
+levels to the base and hands off the layout of ECO 1, made on them in metal
+alone; the frozen RTL and the flow of 1.1 are unchanged apart from the
+spare-cell stage. runs/release.rst records the release runs and the hand-off
+checksums.
+
+## Release 1.2: spare cells and ECO 1
+
+Both levels now carry spare cells, placed by cluster among the registers
+where late changes land, fixed and marked `dont_touch` before any repair,
+inputs tied low through tie cells, outputs open (doc/specification.rst,
+ECO provisions; runs/spare_cells.rst). ECO 1 (doc/interface.rst) is made on
+them in metal alone, at each level by the flow stage `eco1` on the finished
+base: the top's `ID` reads revision 2 (0x46534302), and each partition's
+`STATE` bit 1 is a sticky stall flag (runs/eco1.rst). The hand-off is the
+ECO 1 layout. The frozen RTL, bench and flow of release 1.1 are unchanged
+apart from the spare-cell stage; the RTL, bench and model changes of ECO 1
+are the patches in `eco/`, which make applies to a copy.
+
+![Partition with its spare clusters](runs/fsc_partition_spares_small.png)
+
+The picture shows the partition of ECO 1 drawn from its GDS, with its 28
+spare clusters marked: blue where all of a cluster's cells are free, magenta
+for `spare_frame_0`, which carries the stall flag. Drawn by `make
+pictures-spares`, which also draws the top (`runs/fsc_top_spares.png`).
+
+| Figure | Release 1.1 | Release 1.2 base | ECO 1 | Target |
+|---|---|---|---|---|
+| Spare cells, share of the level's standard-cell area (finished database) | none | partition 2.42% (6,198 um2, 28 clusters, 448 cells), top 2.36% (9,076 um2, 41 clusters, 656 cells) | the same; 6 cells in use in the partition, 6 at the top | about 2% (1 to 3%) at each level |
+| Largest register distance to a complete spare cluster | none | partition 178.5 um, top 169.0 um | the same | at most 200 um at each level |
+| Partition utilization, final database | 51.2% | 51.8% | 51.8% | 52 +/- 1.5% |
+| Global-route overflow before detailed routing | 0 at both levels | 0 at both levels | no global route of the whole level | 0 |
+| Setup slack, slow corner (sign-off) | partition +0.301 ns, top +0.357 ns | partition +0.191 ns, top +0.192 ns | partition +0.191 ns, top +0.192 ns | at least +0.05 ns |
+| Hold slack, fast corner (sign-off) | partition +0.057 ns, top +0.083 ns | partition **+0.040 ns (missed, open)**, top +0.097 ns | partition +0.040 ns, top +0.097 ns | at least +0.05 ns |
+| Flat setup and hold slack on the sign-off outputs | +0.301 and +0.068 ns | +0.099 and +0.040 ns (the partition's hold path) | +0.099 and +0.040 ns (the partition's hold path) | at least +0.05 ns each |
+| Cells added, removed, resized, moved (`[frozen]`) | no ECO | -- | 0, 0, 0, 0 at both levels | 0 each |
+| Nets rerouted (`[frozen]`) | every net in each closure round | -- | partition 22 of 14,692 (0.15%), top 18 of 23,374 (0.08%) | at most 2% of the level's nets |
+| Layers that differ from the base GDS | no ECO | -- | partition: Metal1 to Metal5 and Via1 to Via4 only (Metal2 328 um2, Metal3 325 um2, Metal4 189 um2, Metal5 172 um2); top, with its partitions: the same layers (Metal2 1,488 um2, Metal3 1,445 um2, Metal4 818 um2, Metal5 711 um2) | metal and via only |
+| Sign-off | SIGNOFF PASS, 29 and 30 checks | SIGNOFF PASS, 30 and 31 checks, the lock comparison among them | SIGNOFF PASS, 31 and 32 checks | SIGNOFF PASS |
+
+Spare cells are counted apart from the design's own cells everywhere in
+this README: the cell counts and areas of the planned size leave them out.
 
 ## Release 1.1: clock distribution
 
@@ -65,56 +107,63 @@ The flat mean insertion delay is 3.31 ns against 3.69 ns.
 
 ## Targets and results
 
-Every figure below comes from the release run of 4461cc3, unless the last
-column names another run. `runs/signoff.csv`, which `signoff run ...
---record` writes, holds both levels' sign-off figures of these layouts.
-Figures that rest on the partition's abstract views are estimates.
+The hand-off of release 1.2 is the ECO 1 layout of both levels. Every
+figure below comes from the release run of 3c55540 on that layout (its ECO
+sign-off runs and its own checks), unless the last column names another
+run. The builds of 4664a60, 6cfc1ba and 8624280 in the project's own build
+folder gave the same layouts byte for byte, and the same figures. `runs/signoff.csv`, which `signoff run ...
+--record` writes, holds the sign-off figures of the base and the ECO at
+both levels. Figures that rest on the partition's abstract views are
+estimates. Release 1.1's figures are in `runs/release.rst` and in the tables
+above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | both sign-off runs, bench run `test=workload`; the same on both final netlists (`make latency`, runs/rebanking.rst) |
+| Throughput | 480 M gates/s with 32 tones | 480.02 M gates/s, 32 tones playing | both ECO sign-off runs, bench run `test=workload`; the same on both final netlists (`make latency-eco1`) |
 | Feedforward latency | at most 10 cycles | 10 cycles taken, 9 untaken | same runs, `test=feedforward` |
-| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, and 24 of 24 gate-level runs at each level | both sign-off runs |
-| Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | same runs |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | same runs |
-| Partition setup, routed | WNS 0 or better | +0.301 ns (`instruction[41]` to the instruction register's clock gate) | partition sign-off run |
-| Partition hold, routed | 0 or better | +0.057 ns (fast corner, `ld_wdata_i[26]` to `load_data[26]`) | same run |
+| Bench runs | all pass | 15 of 15 items at the partition and 16 of 16 at the top, the patched bench's ECO 1 runs among them, and 24 of 24 gate-level runs at each level | both ECO sign-off runs |
+| Mutants, all and control | 85% and 70% caught | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20, on the patched RTL | same runs |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels, on the patched RTL | same runs |
+| Partition setup, routed | WNS 0 or better | +0.191 ns (`instruction[36]` to the instruction register's clock gate) | partition ECO sign-off run |
+| Partition hold, routed | 0 or better | +0.040 ns (fast corner, `load_data[50]` to `u_frame.u_frame_low.u_sram/A_DIN[26]`); release 1.2's own bar of +0.05 ns is missed (open) | same run |
 | Partition routing, antenna, DRC and LVS | clean | clean | same run |
-| Partition port skew | at most 0.5 ns | 0.127 ns (slow corner, 1,597 port registers) | same run |
-| Partition slew and capacitance | within the cells' and SRAMs' limits | no pin over; worst SRAM input slew 0.542 ns against 0.5952 ns, worst SRAM output 52.27 fF against 64 fF (slow corner) | same run |
-| Partition clock slew | at most 150 ps at typical | 37.5 ps | same run |
-| Partition power and static IR drop | IR drop 1.5% | 8.71 mW, 0.054% on VDD, 0.055% on VSS | same run |
-| Partition utilization | 52 +/- 1.5% at the final database | 51.2% | same run; `make check-floorplan` in the release run |
+| Partition port skew | at most 0.5 ns | 0.184 ns (slow corner, 1,598 port registers) | same run |
+| Partition slew and capacitance | within the cells' and SRAMs' limits | no pin over; worst SRAM input slew 0.477 ns against 0.5952 ns, worst SRAM output 50.97 fF against 64 fF (slow corner) | same run |
+| Partition clock slew | at most 150 ps at typical | 37.0 ps | same run |
+| Partition power and static IR drop | IR drop 1.5% | 8.73 mW, 0.056% on VDD, 0.055% on VSS | same run |
+| Partition utilization | 52 +/- 1.5% at the final database | 51.8% | same run; `make check-floorplan-eco1` in the release run |
 | Partition outline | die area at most 1,520,000 um2, at most 1.4:1 | 1,263.4 x 1,194.5 um, 1,509,058 um2, 1.06:1 | same run |
-| Top setup, slow corner | WNS 0 or better | +0.357 ns (`gen_ready_i[4]` to a crossbar buffer's clock gate) | top sign-off run |
-| Top hold | 0 or better | +0.083 ns at the fast corner (a crossbar buffer's ready register to the next one's scan input) | same run |
-| Top recovery | 0 or better | +2.426 ns (func, slow corner) | same run |
+| Top setup, slow corner | WNS 0 or better | +0.192 ns (`gen_ready_i[2]` to a crossbar buffer's clock gate) | top ECO sign-off run |
+| Top hold | 0 or better | +0.097 ns at the fast corner (a crossbar buffer's data register to the next one's scan input) | same run |
+| Top recovery | 0 or better | +1.636 ns (func, slow corner) | same run |
 | Top routing, antenna, DRC and LVS | clean | clean | same run |
-| Top port skew | at most 0.5 ns | 0.117 ns (clk, slow corner, 940 port registers), 0.080 ns (ctl_clk, 90) | same run |
-| Top clock slew | at most 150 ps at typical | 54.3 ps | same run |
-| Top slew and capacitance | within the cells' limits | no pin over; worst 2.376 ns against 2.507 ns and 283.2 fF against 300 fF (slow corner) | same run |
-| Top power and static IR drop | IR drop 1.5% | 45.12 mW, 0.161% on VDD, 0.155% on VSS (the partition's own drop of 0.055% comes on top) | same run |
+| Top port skew | at most 0.5 ns | 0.204 ns (clk, slow corner, 941 port registers), 0.089 ns (ctl_clk, 90) | same run |
+| Top clock slew | at most 150 ps at typical | 68.3 ps | same run |
+| Top slew and capacitance | within the cells' limits | no pin over; worst 2.332 ns against 2.507 ns and 287.6 fF against 300 fF (slow corner) | same run |
+| Top power and static IR drop | IR drop 1.5% | 45.31 mW, 0.142% on VDD, 0.126% on VSS (the partition's own drop of 0.056% comes on top) | same run |
 | Top outline | die area at most 7,620,000 um2, at most 1.4:1 | 2,586.7 x 2,918.2 um, 7,548,463 um2, 1.13:1 | same run; `make check-floorplan-top` in the release run |
-| Flat timing on sign-off outputs | no negative slack | slow corner setup +0.301 ns, hold +0.240 ns; fast corner setup +2.066 ns, hold +0.068 ns; shift mode +14.493 and +17.263 ns setup, the same hold | `make flat-timing` in the release run |
-| clk and ctl_clk mean register arrival | equal | 3.179 and 3.275 ns (slow), 1.374 and 1.368 ns (fast); the clock stage built them 0.027 ns apart at the slow corner | top sign-off run; top clock stage log |
+| Flat timing on sign-off outputs | no negative slack | slow corner setup +0.099 ns, hold +0.239 ns; fast corner setup +1.942 ns, hold +0.040 ns; shift mode +14.566 and +17.173 ns setup, the same hold | `flat-timing-eco1` in the release run |
+| clk and ctl_clk mean register arrival | equal | 3.122 and 3.285 ns (slow), 1.350 and 1.368 ns (fast) | top ECO sign-off run |
 | Channels between partitions | at most 40 um | 39.84 um | `make check-floorplan-top` in the release run |
-| Cells, signed off | about 76,000 placed cells planned | logic cells without buffers and ties: partition 8,538, top 15,789, four partitions and the top 49,941; placed cells without fill: partition 14,338, top 26,114 | both sign-off runs |
-| Withdrawn SRAM shapes | none in any view or netlist | none in 200 files | `make check-withdrawn` in the release run |
-| Scan chains | every chain shifts, and unloads its reset values | 4 of 4 in the partition (2,006 flops), 16 of 16 through the partitions in the top (10,685 flops), each register cleared by reset except those listed in `scripts/scan_shift/registers_without_reset.txt` | `make scan-shift-partition` and `make scan-shift-top` in the release run |
-| Unknown outputs after reset | none | none in 2,096 checks | `make four-state` in the release run |
-| Stricter antenna probe | ratio at most 220 where the probe flags | worst 209.6 at the top (6 gate polygons over 200) and 209.6 in the partition (4 over 200) | `make antenna-probe` on the GDS files of the build of 2424782, which equal the release run's byte for byte |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `make signoff` and with `--release` | `make signoff` and `--release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in `make signoff` and with `--release` | `make signoff` and `--release` |
+| Cells, signed off | about 76,000 placed cells planned | placed cells without fill and spares: partition 14,504, top 26,097; logic cells (the clock figures' class, flip-flops included): partition 8,514, top 15,765; spare cells apart: partition 448, top 656 | both ECO sign-off runs; `clock-figures-eco1` in the release run |
+| Withdrawn SRAM shapes | none in any view or netlist | none | `make check-withdrawn` in the release run |
+| Scan chains | every chain shifts, and unloads its reset values | 4 of 4 in the partition (2,006 flops), 16 of 16 through the partitions in the top (10,685 flops), on the ECO databases; spare flip-flops, the stall flag's among them, are in no chain | `scan-shift-eco1` in the release run |
+| Unknown outputs after reset | none | none in 2,096 checks, on the patched RTL | `four-state-eco1` in the release run |
+| Stricter antenna probe | ratio at most 220 where the probe flags | **worst 226.3 (open)**: in the partition 4 gates over 200, the worst two 226.3 on Metal4 inside `u_frame.u_frame_low.u_sram`, the same in the base and the ECO; at the top 6 over 200, the worst the same partition gates (release 1.1: worst 209.6 at both levels) | `scripts/antenna_probe.sh` on the GDS files of the ECO build of 8624280 and on the partition's base GDS of the build of 4664a60 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: ECO 1 31 checks and the base 30, in `make signoff` and with `--release` | `make signoff` and `--release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: ECO 1 32 checks and the base 31, in `make signoff` and with `--release` | `make signoff` and `--release` |
 
 ## Status
 
-Release 1.1 is commit 4461cc3. Its release run, `make signoff` in a clean
-clone of that commit, rebuilt both levels from the kit to GDS and passed
-every step: sign-off at both levels, the floorplan, withdrawn-shape, scan
-shift and four-state checks, flat timing, the clock figures, the integration
-figures, the latency runs on the final netlists and the hand-off views.
-`signoff run signoff/NAME.toml --release` then passed at both levels
-(runs/release.rst).
+Release 1.2 is commit 3c55540. Its release run, `make signoff` in a clean
+clone of that commit beside the locked limits, so that the sign-off
+command's lock comparison ran, rebuilt both levels of the base from the kit
+to GDS, made ECO 1 on them, and passed all 32 steps: sign-off of the base and the
+ECO at both levels, the mask comparison, the floorplan, withdrawn-shape,
+scan shift and four-state checks, flat timing, the clock figures and the
+exception trace on the base and the ECO, the integration figures, the
+latency runs on the final netlists and the hand-off views. `signoff run
+signoff/NAME.toml --release` then passed on all four configurations (runs/release.rst).
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -125,13 +174,40 @@ control mutant caught), the kit set-up with the withdrawn-shape check, the
 constraints of both modes at both levels, the scan shift, four-state, flat
 timing and clock figure scripts with their self-tests, both levels to GDS
 and through sign-off, the designed clock distribution of both levels, the
-hand-off views (`make handoff`), whose GDS and SPEF a rebuild of the same
-commit reproduces byte for byte, the integration notes (doc/integration.rst)
+hand-off views (`make handoff`), the integration notes (doc/integration.rst)
 and the rebanking record (runs/rebanking.rst). The RTL is frozen at commit
-740bfe8: it has not changed since.
+740bfe8: it has not changed since. Release 1.2 closes the spare cells of
+both levels (mix, placement by region, reach and share checked by the
+floorplan checks), ECO 1 in metal alone at both levels with its sign-off
+configurations, mask comparison and patched bench, and the trace of every
+excepted endpoint to its exception (runs/constraints.rst).
 
 Open:
 
+- The partition's hold ends at +0.040 ns (fast corner, `load_data[50]` to
+  `u_frame.u_frame_low.u_sram/A_DIN[26]`), inside the specification's 0 or
+  better but under release 1.2's bar of +0.05 ns. The closure round repairs
+  it on placement estimates of its nets, and the route of every net then
+  takes 0.03 ns. Hold margins of 0.06 and 0.09 ns gave the same figure, and
+  a repair on extracted parasitics with a route of the touched nets alone
+  left 187 router violations (runs/spare_cells.rst). It stands in
+  `signoff/pending` as `partition_base_hold`. Flat timing meets the same
+  path at +0.040 ns.
+- With the spares, the routed `clk` register arrival spread grew from
+  0.305 to 0.420 ns in the partition, from 0.253 to 0.505 ns at the top and
+  from 0.436 to 0.623 ns flat (runs/spare_cells.rst, Clock arrival spread),
+  over release 1.1's own bars of 0.40 and 0.50 ns. The partition's latest
+  registers are the `frame_data` bits in the channel between the SRAM pairs,
+  the top's earliest the readout registers at the west end. The cause has
+  not been traced further. Sign-off's port skew stays at 0.184 and 0.204 ns
+  against 0.5 ns, and flat setup at +0.099 ns.
+- The stall flag's flip-flop is in no scan chain, so its stuck-at faults
+  are not covered by scan. Spare flip-flops are in no chain either.
+- The stricter antenna probe finds a ratio of 226.3 (Metal4) at two gates
+  inside `u_frame.u_frame_low.u_sram` at (347.3, 784.0) um in the
+  partition, base and ECO alike, over the probe's allowance of 220; the
+  sign-off's antenna check and the kit's deck pass it. The nets on those
+  pins have not been traced, and nothing was repaired for it.
 - The partition's delay chains draw 0.46 mW, which its four copies bring to
   1.84 mW at the top, and leave the top's total power only 0.17 mW under
   release 1.0's. They are `sg13g2_buf_4`. A chain of `sg13g2_buf_1`, timed
@@ -139,29 +215,36 @@ Open:
   the corners (2.32 times), at 1.7 uW a stage against 4.2 uW; it has not
   been built.
 - The partition's clock stage estimates its registers at 1.743 to 1.880 ns
-  and the route gives 1.898 to 2.203 ns (release 1.0: 1.439 to 1.676 and
-  1.665 to 2.066 ns). The clock wires' capacitance now matches the
+  and the route gives 1.898 to 2.203 ns in release 1.1 (release 1.0: 1.439
+  to 1.676 and 1.665 to 2.066 ns; release 1.2: up to 1.895 and 1.909 to
+  2.328 ns). The clock wires' capacitance now matches the
   extraction and no tree net crosses the macro column, but the router still
   takes the bank channels' trees and the trunk's first nets round the
   column. Neither a spine 120 um further east nor balancing again on the
   global routes brought the routed spread under 0.275 ns
   (runs/clock_first_tree.rst).
-- The top's ECO cannot keep the wires of the nets that it does not touch:
-  the detailed router stops on DRT-1010 on its own wires at port and
-  partition pins, so each round routes every net again. repair_timing cannot
-  buffer on the routed top (RSZ-0075, RSZ-0074), so the top sizes only,
-  after buffering weak drivers of heavy nets itself.
+- The base's closure rounds at both levels still route every net again,
+  as in release 1.1. The metal-only ECO stage no longer does: it holds
+  every kept net, router patches included, as special wiring while the
+  router runs, so that the router never reads a kept path, and routes only
+  the nets it changed and the few kept nets whose shapes block a changed
+  pin (22 and 18 nets in ECO 1). DRT-1010 comes from the router's reader
+  of a kept wire, which joins the legs of a path point with an extension
+  after a turn into one diagonal segment; the ECO stage's check of every
+  wire found no such wire in either level's 1.2 database, so its cause in
+  release 1.1's rounds was not seen again (runs/eco1.rst). repair_timing
+  cannot buffer on the routed top (RSZ-0075, RSZ-0074), so the top sizes
+  only, after buffering weak drivers of heavy nets itself.
 - Buffer removal after the global route crashed (signal 11 in
   `GlobalRouter::removeNet`), so the top keeps the rebuffer chains that
   setup repair strings on the global routes (21 in the release run).
 - Once routed, `ctl_clk`'s registers are clocked 0.096 ns after `clk`'s at
   the slow corner, against 0.027 ns at the clock stage, where the flow
   balances the two. The cross-domain slacks include it (doc/integration.rst).
-- The partition's hold ends at +0.057 ns, at a load data register. The top's
-  input hold is repaired 0.1 ns past its budget for flat timing, where the
-  partitions' registers are clocked up to 0.09 ns before the top's.
-- A rebuild of the release commit reproduces 27 of the 30 hand-off files
-  byte for byte, the GDS and SPEF files among them. The top's three Liberty
+- The top's input hold is repaired 0.1 ns past its budget for flat timing,
+  where the partitions' registers are clocked up to 0.09 ns before the top's.
+- A rebuild reproduces 27 of the 30 hand-off files byte for byte, the GDS
+  and SPEF files among them (release 1.1 and 1.2 alike). The top's three Liberty
   views list the `clk` and `ctl_clk` arcs of some pins in a run-dependent
   order (`write_timing_model`); sorted, they are the same
   (runs/release.rst).
@@ -197,15 +280,20 @@ platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement, the early sign-off runs, the floorplan, withdrawn-shape, scan shift and four-state checks and the hand-off SPEF copy with their self-tests |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels and its lock, design and bench checks of both ECO 1 configurations on the patched sources, the partition flow through placement, the early sign-off runs, the floorplan, spare, withdrawn-shape, scan shift and four-state checks, the hand-off SPEF copy, the mask comparison and the ECO pin comparison with their self-tests |
 | `make kit` | the run-time copy of the platform without the withdrawn shapes |
 | `make place-partition` | synthesis, floorplan, power grid, scan and placement of the partition |
 | `make place-top` | the same for the top, on the partition's abstract views |
-| `make signoff` | every level to GDS from a clean checkout, the sign-off command at the partition and then the top, the project's own checks, the integration figures, the latency runs on the final netlists and the hand-off views, with a verdict table in `build/release/` |
+| `make signoff` | every level to GDS from a clean checkout, ECO 1 on both, the sign-off command on the base and the ECO at each level, the project's own checks on both, the integration figures, the latency runs on the final netlists and the hand-off views, with a verdict table in `build/release/` |
 | `make clock-figures` | register clock arrival at each level and flat, the sign-off clock figures and the cells by class, in `build/checks/clock_figures/` |
 | `make integration-figures` | the top's cross-domain, reset-bound and port-group slacks on its sign-off layout, in `build/integration/figures.txt` |
 | `make latency` | the rebanking latencies and throughput on the RTL and on both final netlists (`runs/rebanking.rst`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in `build/handoff/` |
+| `make eco1` | ECO 1 on the finished base of both levels: the patched sources and their synthesis, the partition's ECO and its views, then the top's ECO |
+| `make compare-masks-eco1` | the layer-by-layer comparison of the base and ECO GDS at both levels, which fails on any change outside metal and via layers |
+| `make check-floorplan-eco1` | the floorplan and spare checks on both levels' ECO databases |
+| `make trace-exceptions` | every excepted endpoint of the top's sign-off run traced to the exceptions that select it (`runs/constraints.rst`) |
+| `make pictures-spares` | both levels' ECO layouts with their spare clusters marked |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels' ECO 1 layouts in `build/handoff/` |
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the design review in `doc/design_review.rst`, and the run
