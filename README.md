@@ -67,14 +67,20 @@ pictures-spares`, which also draws the top (`runs/fsc_top_spares.png`).
 | Global-route overflow before detailed routing | 0 at both levels | 0 at both levels | no global route of the whole level | 0 |
 | Setup slack, slow corner (sign-off) | partition +0.301 ns, top +0.357 ns | partition +0.191 ns, top +0.192 ns | partition +0.191 ns, top +0.192 ns | at least +0.05 ns |
 | Hold slack, fast corner (sign-off) | partition +0.057 ns, top +0.083 ns | partition **+0.040 ns (missed, open)**, top +0.097 ns | partition +0.040 ns, top +0.097 ns | at least +0.05 ns |
-| Flat setup and hold slack on the sign-off outputs | +0.301 and +0.068 ns | +0.099 and +0.040 ns (the partition's hold path) | +0.099 and +0.040 ns (the partition's hold path) | at least +0.05 ns each |
+| Flat setup and hold slack on the sign-off outputs | +0.301 and +0.068 ns | +0.099 and **+0.040 ns (missed, open: the partition's hold path)** | +0.099 and +0.040 ns | at least +0.05 ns each |
+| Routed `clk` register arrival spread, slow corner | partition 0.305 ns, top 0.253 ns, flat 0.436 ns | **partition 0.420 ns, top 0.505 ns, flat 0.623 ns (over 1.1's bars, open)** | the same | release 1.1's bars: at most 0.40 ns a level, 0.50 ns flat |
 | Cells added, removed, resized, moved (`[frozen]`) | no ECO | -- | 0, 0, 0, 0 at both levels | 0 each |
 | Nets rerouted (`[frozen]`) | every net in each closure round | -- | partition 22 of 14,692 (0.15%), top 18 of 23,374 (0.08%) | at most 2% of the level's nets |
 | Layers that differ from the base GDS | no ECO | -- | partition: Metal1 to Metal5 and Via1 to Via4 only (Metal2 328 um2, Metal3 325 um2, Metal4 189 um2, Metal5 172 um2); top, with its partitions: the same layers (Metal2 1,488 um2, Metal3 1,445 um2, Metal4 818 um2, Metal5 711 um2) | metal and via only |
 | Sign-off | SIGNOFF PASS, 29 and 30 checks | SIGNOFF PASS, 30 and 31 checks, the lock comparison among them | SIGNOFF PASS, 31 and 32 checks | SIGNOFF PASS |
 
-Spare cells are counted apart from the design's own cells everywhere in
-this README: the cell counts and areas of the planned size leave them out.
+Release 1.2's figures come from its release run of 3c55540: the sign-off
+steps of the base and the ECO, the floorplan checks, the mask comparison,
+flat timing and the clock figures (runs/release.rst); the overflow is the
+route stage's in that run. Release 1.1's come from the release run of
+4461cc3. Spare cells are counted apart from the design's own cells in the
+cell counts of the targets table below; the sign-off cell area includes
+them.
 
 ## Release 1.1: clock distribution
 
