@@ -9,7 +9,8 @@ RELEASE_TOP_OUT ?= build/signoff_top/full
 RELEASE_SIGNOFF := timeout 14400 signoff run
 RELEASE_STEPS := kit partition-gds partition-views top-gds signoff-partition signoff-top \
   check-withdrawn check-floorplan check-floorplan-top scan-shift-partition scan-shift-top \
-  four-state flat-timing clock-figures trace-exceptions integration-figures latency handoff
+  four-state flat-timing clock-figures power-partition power-top power-selftest trace-exceptions \
+  integration-figures latency handoff
 RELEASE_PARTITION_DB ?= build/fsc_partition/finish/fsc_partition.odb
 RELEASE_TOP_DB ?= build/fsc_top/finish/fsc_top.odb
 
@@ -64,6 +65,12 @@ signoff:
 	  $(MAKE) flat-timing FLAT_TIMING_TOP_OUT=$(RELEASE_TOP_OUT) FLAT_TIMING_PARTITION_OUT=$(RELEASE_PARTITION_OUT))
 	$(call release_step,clock-figures,signoff-partition signoff-top,\
 	  $(MAKE) clock-figures CLOCK_FIGURES_TOP_OUT=$(RELEASE_TOP_OUT) CLOCK_FIGURES_PARTITION_OUT=$(RELEASE_PARTITION_OUT))
+	$(call release_step,power-partition,signoff-partition,\
+	  $(MAKE) power-breakdown POWER_LEVEL=partition POWER_SIGNOFF_OUT=$(RELEASE_PARTITION_OUT))
+	$(call release_step,power-top,signoff-top,\
+	  $(MAKE) power-breakdown POWER_LEVEL=top POWER_SIGNOFF_OUT=$(RELEASE_TOP_OUT))
+	$(call release_step,power-selftest,signoff-partition,\
+	  $(MAKE) power-breakdown-selftest POWER_LEVEL=partition POWER_SIGNOFF_OUT=$(RELEASE_PARTITION_OUT))
 	$(call release_step,trace-exceptions,signoff-top,\
 	  $(MAKE) trace-exceptions TRACE_EXCEPTIONS_OUT=$(RELEASE_TOP_OUT) TRACE_EXCEPTIONS_DB=$(RELEASE_TOP_DB))
 	$(call release_step,integration-figures,signoff-top,\
