@@ -76,7 +76,10 @@ estimate_parasitics -global_routing
 puts [format "route: before repair, slow-corner setup WNS %.3f ns; fast-corner hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 repair_design
-repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp
+# Buffer removal is left out: on the second attempt's RTL the setup repair
+# crashed here (signal 11 in the resizer's tree stitching, which it calls to
+# judge a buffer's removal), as the closure rounds' repairs already avoid.
+repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin [flow_env ROUTE_HOLD_MARGIN]
 detailed_placement
 check_placement -verbose
