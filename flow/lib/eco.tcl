@@ -36,6 +36,7 @@ proc eco_upsize_electrical {} {
   set report [utl::redirectStringEnd]
   set drivers {}
   set driver_pins {}
+  set input_ports {}
   set pins 0
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
@@ -43,7 +44,18 @@ proc eco_upsize_electrical {} {
     }
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
-      error "eco: no pin $pin_name in the design"
+      set pin [get_ports -quiet $pin_name]
+      if {$pin eq ""} {
+        error "eco: no pin or port $pin_name in the design"
+      }
+      # An input port drives its wire from the constraints' driving cell,
+      # so it gets a buffer at its pin. Placement had taken one partition
+      # input's port buffer 470 um from its pin.
+      if {[get_property $pin direction] eq "input"} {
+        dict set input_ports $pin_name 1
+        incr pins
+        continue
+      }
     }
     # Leave the clock trees to their own repair: a buffer beside a clock
     # buffer moved the partition's SRAM clocks against their data registers
@@ -67,6 +79,20 @@ proc eco_upsize_electrical {} {
   }
   set upsized 0
   set buffered 0
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  foreach name [dict keys $input_ports] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$box xMin], [$core xMax]))}]
+    set y [expr {max([$core yMin], min([$box yMin], [$core yMax]))}]
+    set tag [llength [$block getInsts]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [get_ports $name]]] \
+      -buffer_name eco_port_buffer_$tag -net_name eco_port_net_$tag \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    incr buffered
+    puts "eco: buffered input port $name at its pin"
+  }
   # Each cell is found again by name, since the edits invalidate the
   # objects found before them
   foreach name [dict keys $drivers] {
