@@ -123,6 +123,10 @@ for {set x [expr {$port_x - $trunk_pitch}]} {$x > $west - $trunk_pitch / 2} {set
   lappend stations [list $x $band_y $parent tap]
   set parent [expr {[llength $stations] - 1}]
 }
+# Each station keeps one load of the fanout limit free for a diode: the
+# route stage's antenna repair hung one on clk_trunk_1, which then drove 9
+# loads against the cells' limit of 8.
+set ::clock_trunk_fanout 7
 set trunk [clock_trunk $root_net $stations [dict create tap $taps] sg13g2_buf_16 clk_trunk]
 clock_check_root $root_net [list [lindex $trunk 0]]
 puts "flow: trunk of [llength $stations] stations"

@@ -269,12 +269,14 @@ proc clock_balance {taps cell step {common {}}} {
 # that each station drives its own taps and its child stations, and the root
 # net is left driving the first station. A station with nothing to drive is
 # left out. The buffers are returned in the order of the stations.
+set ::clock_trunk_fanout 8
 proc clock_trunk {root_net stations taps cell prefix} {
   set count [llength $stations]
   set loads [lrepeat $count {}]
 
-  # Leave room for the next stations within the fanout limit of 8
-  set room [lrepeat $count 8]
+  # Leave room for the next stations within the fanout limit, 8 unless a
+  # level keeps some room free
+  set room [lrepeat $count $::clock_trunk_fanout]
   foreach station $stations {
     set parent [lindex $station 2]
     if {$parent >= 0} {
