@@ -87,7 +87,7 @@ proc eco_upsize_electrical {} {
     set x [expr {max([$core xMin], min([$box xMin], [$core xMax]))}]
     set y [expr {max([$core yMin], min([$box yMin], [$core yMax]))}]
     set tag [llength [$block getInsts]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [get_ports $name]]] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $name] getNet] getName] \
       -buffer_name eco_port_buffer_$tag -net_name eco_port_net_$tag \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
     incr buffered
