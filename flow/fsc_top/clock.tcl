@@ -33,6 +33,10 @@ detailed_placement
 source [file join $::env(FLOW_DIR) lib clock.tcl]
 set root_net [[$block findBTerm clk] getNet]
 
+# Put each clock gate among its registers
+puts "flow: [clock_place_gates] clock gates moved to their registers"
+detailed_placement
+
 # Find the strip between the partitions' rows
 set port_y [[[$block findBTerm clk] getBBox] yMin]
 set strip_bottom [[$block getCoreArea] yMin]
@@ -127,8 +131,10 @@ set strip_root [lindex $trunk $strip_root]
 puts [format "flow: trunk of %d buffers to x = %.1f um, along y = %.1f um" [llength [lsearch -all -not $trunk ""]] $middle $strip_middle]
 
 # List the trees below the taps, the clock gates and the control clock
+set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -140,10 +146,15 @@ lappend tree_nets [[[$block findBTerm ctl_clk] getNet] getName]
 # light leaf buffers. In the first builds of these trees it hung 224 at the
 # top and 107 in each partition, which drew clock power, since the taps
 # already keep each tree small.
+# The builder also moves a root's driver to the middle of its sinks unless
+# it is fixed, which stretches the trunk's nets to the taps, so the strip's
+# taps and the gates are held while the trees are built.
+clock_hold_roots [concat $strip_taps $gates] FIRM
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_8 -balance_levels -distance_between_buffers 100 -dont_use_dummy_load
 repair_clock_nets
+clock_hold_roots [concat $strip_taps $gates] PLACED
 
 # Split clock buffers that drive more than eight loads
 flow_split_clock_buffers
