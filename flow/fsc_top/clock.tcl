@@ -26,10 +26,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Group the core clock's sinks into taps
-# The strip's registers fall in bins along x, each with one tap for its plain
-# registers and one for its clock gates, since a gated branch arrives a gate
-# and a tree level later and is balanced on its own. Each partition's clock
-# pin gets a tap of its own beside the pin.
+# The strip's registers fall in bins along x, each with one tap for its
+# registers at the ports, one for its other registers and one for its clock
+# gates, since a gated branch arrives a gate and a tree level later and is
+# balanced on its own. Each partition's clock pin gets a tap of its own
+# beside the pin.
 source [file join $::env(FLOW_DIR) lib clock.tcl]
 set root_net [[$block findBTerm clk] getNet]
 
@@ -57,7 +58,10 @@ set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
 
 # Sort the sinks into bins
 set tap_pitch [flow_env CLOCK_TAP_PITCH]
+set port_registers [clock_port_registers]
+puts "flow: [dict size $port_registers] registers at the ports"
 set register_bins [dict create]
+set port_bins [dict create]
 set gate_bins [dict create]
 set partition_pins {}
 foreach iterm [clock_loads $root_net] {
@@ -68,6 +72,8 @@ foreach iterm [clock_loads $root_net] {
     lappend partition_pins $iterm
   } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
     dict lappend gate_bins $bin $iterm
+  } elseif {[dict exists $port_registers [[$iterm getInst] getName]]} {
+    dict lappend port_bins $bin $iterm
   } else {
     dict lappend register_bins $bin $iterm
   }
@@ -77,14 +83,20 @@ foreach iterm [clock_loads $root_net] {
 set strip_taps {}
 set partition_taps {}
 set tree_nets {}
-foreach {kind bins} [list register $register_bins gate $gate_bins] {
+set sized_nets {}
+foreach {kind bins} [list register $register_bins port $port_bins gate $gate_bins] {
   foreach bin [lsort -integer [dict keys $bins]] {
     set sinks [dict get $bins $bin]
     lassign [clock_centroid $sinks] x y
     set location [list $x [expr {min(max($y, $strip_bottom + 20), $strip_top - 20)}]]
-    set tap [clock_insert_buffer $root_net $sinks sg13g2_buf_16 clk_${kind}_tap_$bin $location]
+    set sized [expr {$kind in {register gate}}]
+    set tap [clock_insert_buffer $root_net $sinks [expr {$sized ? "sg13g2_buf_4" : "sg13g2_buf_16"}] \
+      clk_${kind}_tap_$bin $location]
     lappend strip_taps $tap
     lappend tree_nets [[[$tap findITerm X] getNet] getName]
+    if {$sized} {
+      lappend sized_nets [[$tap findITerm X] getNet]
+    }
     puts [format "flow: tap %s drives %d %s sinks" [$tap getName] [llength $sinks] $kind]
   }
 }
@@ -164,6 +176,18 @@ detailed_placement
 flow_mark_clock_tree
 flow_read_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Size the free-running trees of the plain registers and clock gates
+# A buffer's internal energy barely changes with its load or input slew, so
+# smaller cells draw less clock power. Each buffer of these trees takes
+# sg13g2_buf_8 where that holds 100 ps of slew at the slow corner. The port
+# registers' trees and the trees below the gates keep the builder's
+# sg13g2_buf_16, for the port budgets and because the gated trees toggle
+# with their enables alone.
+set sized [clock_size_buffers $sized_nets {sg13g2_buf_8 sg13g2_buf_16} 0.100]
+puts "flow: free-running trees sized to [join [lmap {cell count} $sized {string cat $count " " $cell}] {, }]"
+detailed_placement
 estimate_parasitics -placement
 
 # Delay each tap until its sinks reach the latest tap's mean arrival
