@@ -190,6 +190,18 @@ puts "flow: free-running trees sized to [join [lmap {cell count} $sized {string 
 detailed_placement
 estimate_parasitics -placement
 
+# Balance on clock wires of the resistance of the layers that they are routed on
+# The platform's clock wire has about the resistance of Metal2, 2.49 ohm/um,
+# but global routing takes the trunk's 400 um station nets to Metal3,
+# Metal4 and Metal5, which average 0.95 ohm/um. On the platform's figure the
+# western stations ran 0.15 ns slower than routed, the taps there were
+# given too little delay, and the strip's western registers arrived 0.1 ns
+# early once routed. The flow's estimate returns after the balance.
+foreach corner {slow fast} scale {1.42 1.12} {
+  set_wire_rc -corner $corner -clock -resistance 0.953E-03 -capacitance [expr {1.44812E-04 * $scale}]
+}
+estimate_parasitics -placement
+
 # Delay each tap until its sinks reach the latest tap's mean arrival
 # A partition's registers count from its clock pin with the mean of the
 # earliest and latest register latency that its slow view gives.
@@ -198,6 +210,7 @@ set ::clock_delay_step 0.1
 puts [format "flow: partition clock latency %.3f ns from its slow view" $::clock_block_latency(fsc_partition)]
 clock_balance [concat $strip_taps $partition_taps] sg13g2_buf_4 4.0 [list $strip_root $strip_taps]
 detailed_placement
+flow_set_parasitics
 estimate_parasitics -placement
 
 # Return the mean register arrival of a clock at the slow corner
