@@ -108,7 +108,13 @@ route_global groute -congestion_iterations 30 \
 estimate_parasitics -global_routing
 puts [format "route: before repair, slow-corner setup WNS %.3f ns; fast-corner hold WNS %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+# The test controls are repaired with their case analysis lifted, as in the
+# clock stage: held constant, scan_en's one sg13g2_buf_2 drove the four
+# partitions' pins and the diodes beside them over the whole die, with
+# 2.65 ns of slew at the slow corner against the cells' 2.51 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN] -skip_last_gasp
 
 # Repair setup again by sizing alone
