@@ -167,6 +167,8 @@ proc clock_gates {net} {
 # its target rather than past it. A later batch counts at least 0.8 steps a
 # buffer: the first buffer after a clock gate also unloads the gate, so it
 # adds little, and a batch sized by it overshot by 0.3 ns.
+# A level may size each batch to a share of what its sinks still lack.
+set ::clock_delay_share 1.0
 proc clock_delay {inst pin sinks target cell step} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
@@ -175,7 +177,7 @@ proc clock_delay {inst pin sinks target cell step} {
   set each [expr {1.4 * $::clock_delay_step}]
   while {$target - $mean > 0.5 * $::clock_delay_step} {
     set before $mean
-    set batch [expr {max(1, int(($target - $mean) / $each))}]
+    set batch [expr {max(1, int(($target - $mean) / $each * $::clock_delay_share))}]
     for {set added 0} {$added < $batch} {incr added} {
       incr count
       set iterm [$inst findITerm $pin]
