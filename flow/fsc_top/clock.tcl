@@ -188,10 +188,11 @@ puts "flow: free-running trees sized to [join [lmap {cell count} $sized {string 
 
 # Size the trees below the clock gates whose registers are not at the ports
 # The builder gave these trees sg13g2_buf_16 throughout, five buffers for a
-# gate's 16 registers, and in a global-route trial of these trees they made
-# 570 of the 642 tree buffers, about 26,000 um2 of cell area. Each buffer takes the smallest of
-# sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 that holds 100 ps of slew at
-# the slow corner. A gate that clocks a port register keeps its tree.
+# gate's 16 registers, and in a global-route trial they made 570 of the 642
+# tree buffers, about 26,000 um2 of cell area. Each buffer takes the
+# smallest of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 that holds 100 ps
+# of slew at the slow corner. A gate that clocks a port register keeps its
+# tree.
 set gated_nets {}
 set port_gates 0
 foreach gate $gates {
@@ -260,52 +261,6 @@ proc clock_mean {clock} {
 # channel from the port, each in a place of its own so that legalization
 # leaves the delay as measured. Delay cells would scale differently from the
 # core tree's buffers between the corners.
-# Break the control clock's root wire into stations
-# The control registers sit in the strip, about 1,100 um below the port, and
-# the one net from the port's buffers down to the tree's root ran on Metal2
-# and Metal3. Global routing gave that net 0.59 ns at the slow corner and
-# the control registers came 0.30 ns after the core's, though the estimate
-# had balanced them. From the port down to the roots of the trees that the
-# builder made (clkbuf_*), each load that lies over 150 um from its driver
-# is fed through sg13g2_buf_4 stations about 100 um apart, whose short nets
-# the estimate and the router agree on. Inside the trees they unbalanced the
-# branches, 56 stations for 0.59 ns of spread.
-proc clock_center {object} {
-  # An instance gives its outline, a pin's shape is its own box
-  if {[catch {$object getBBox} box]} {
-    set box $object
-  }
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
-}
-set queue [list [list [[$block findBTerm ctl_clk] getNet] \
-  [clock_center [lindex [[lindex [[$block findBTerm ctl_clk] getBPins] 0] getBoxes] 0]]]]
-set stations 0
-while {$queue ne {}} {
-  lassign [lindex $queue 0] net from
-  set queue [lrange $queue 1 end]
-  foreach load [clock_loads $net] {
-    set inst [$load getInst]
-    set to [clock_center $inst]
-    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    set count [expr {$length > 150.0 ? int(ceil($length / 100.0)) - 1 : 0}]
-    set feed $net
-    for {set index 1} {$index <= $count} {incr index} {
-      set share [expr {double($index) / ($count + 1)}]
-      set location [lmap a $from b $to {expr {$a + ($b - $a) * $share}}]
-      set station [clock_insert_buffer $feed [list $load] sg13g2_buf_4 ctl_clk_station_$stations $location]
-      set feed [[$station findITerm X] getNet]
-      incr stations
-    }
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clkbuf_* [$inst getName]]} {
-      lappend queue [list [[$inst findITerm X] getNet] $to]
-    }
-  }
-}
-puts "flow: $stations stations on the ctl_clk root"
-detailed_placement
-estimate_parasitics -placement
-
 set core_mean [clock_mean clk]
 set control_mean [clock_mean ctl_clk]
 puts [format "flow: tree built, mean insertion delay clk %.3f ns, ctl_clk %.3f ns" $core_mean $control_mean]
