@@ -26,12 +26,17 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Group the core clock's sinks into taps
-# The strip's registers fall in bins along x, each with one tap for its plain
-# registers and one for its clock gates, since a gated branch arrives a gate
-# and a tree level later and is balanced on its own. Each partition's clock
-# pin gets a tap of its own beside the pin.
+# The strip's registers fall in bins along x, each with one tap for its
+# registers at the ports, one for its other registers and one for its clock
+# gates, since a gated branch arrives a gate and a tree level later and is
+# balanced on its own. Each partition's clock pin gets a tap of its own
+# beside the pin.
 source [file join $::env(FLOW_DIR) lib clock.tcl]
 set root_net [[$block findBTerm clk] getNet]
+
+# Put each clock gate among its registers
+puts "flow: [clock_place_gates] clock gates moved to their registers"
+detailed_placement
 
 # Find the strip between the partitions' rows
 set port_y [[[$block findBTerm clk] getBBox] yMin]
@@ -53,7 +58,10 @@ set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
 
 # Sort the sinks into bins
 set tap_pitch [flow_env CLOCK_TAP_PITCH]
+set port_registers [clock_port_registers]
+puts "flow: [dict size $port_registers] registers at the ports"
 set register_bins [dict create]
+set port_bins [dict create]
 set gate_bins [dict create]
 set partition_pins {}
 foreach iterm [clock_loads $root_net] {
@@ -64,6 +72,8 @@ foreach iterm [clock_loads $root_net] {
     lappend partition_pins $iterm
   } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
     dict lappend gate_bins $bin $iterm
+  } elseif {[dict exists $port_registers [[$iterm getInst] getName]]} {
+    dict lappend port_bins $bin $iterm
   } else {
     dict lappend register_bins $bin $iterm
   }
@@ -73,14 +83,20 @@ foreach iterm [clock_loads $root_net] {
 set strip_taps {}
 set partition_taps {}
 set tree_nets {}
-foreach {kind bins} [list register $register_bins gate $gate_bins] {
+set sized_nets {}
+foreach {kind bins} [list register $register_bins port $port_bins gate $gate_bins] {
   foreach bin [lsort -integer [dict keys $bins]] {
     set sinks [dict get $bins $bin]
     lassign [clock_centroid $sinks] x y
     set location [list $x [expr {min(max($y, $strip_bottom + 20), $strip_top - 20)}]]
-    set tap [clock_insert_buffer $root_net $sinks sg13g2_buf_16 clk_${kind}_tap_$bin $location]
+    set sized [expr {$kind in {register gate}}]
+    set tap [clock_insert_buffer $root_net $sinks [expr {$sized ? "sg13g2_buf_4" : "sg13g2_buf_16"}] \
+      clk_${kind}_tap_$bin $location]
     lappend strip_taps $tap
     lappend tree_nets [[[$tap findITerm X] getNet] getName]
+    if {$sized} {
+      lappend sized_nets [[$tap findITerm X] getNet]
+    }
     puts [format "flow: tap %s drives %d %s sinks" [$tap getName] [llength $sinks] $kind]
   }
 }
@@ -127,8 +143,10 @@ set strip_root [lindex $trunk $strip_root]
 puts [format "flow: trunk of %d buffers to x = %.1f um, along y = %.1f um" [llength [lsearch -all -not $trunk ""]] $middle $strip_middle]
 
 # List the trees below the taps, the clock gates and the control clock
+set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -140,10 +158,15 @@ lappend tree_nets [[[$block findBTerm ctl_clk] getNet] getName]
 # light leaf buffers. In the first builds of these trees it hung 224 at the
 # top and 107 in each partition, which drew clock power, since the taps
 # already keep each tree small.
+# The builder also moves a root's driver to the middle of its sinks unless
+# it is fixed, which stretches the trunk's nets to the taps, so the strip's
+# taps and the gates are held while the trees are built.
+clock_hold_roots [concat $strip_taps $gates] FIRM
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_8 -balance_levels -distance_between_buffers 100 -dont_use_dummy_load
 repair_clock_nets
+clock_hold_roots [concat $strip_taps $gates] PLACED
 
 # Split clock buffers that drive more than eight loads
 flow_split_clock_buffers
@@ -155,14 +178,75 @@ flow_read_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size the free-running trees of the plain registers and clock gates
+# A buffer's internal energy barely changes with its load or input slew, so
+# smaller cells draw less clock power. Each buffer of these trees takes
+# sg13g2_buf_8 where that holds 100 ps of slew at the slow corner. The port
+# registers' trees keep the builder's sg13g2_buf_16, for the port budgets.
+set sized [clock_size_buffers $sized_nets {sg13g2_buf_8 sg13g2_buf_16} 0.100]
+puts "flow: free-running trees sized to [join [lmap {cell count} $sized {string cat $count " " $cell}] {, }]"
+
+# Size the trees below the clock gates whose registers are not at the ports
+# The builder gave these trees sg13g2_buf_16 throughout, five buffers for a
+# gate's 16 registers, and in a global-route trial they made 570 of the 642
+# tree buffers, about 26,000 um2 of cell area. Each buffer takes the
+# smallest of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 that holds 100 ps
+# of slew at the slow corner. A gate that clocks a port register keeps its
+# tree.
+set gated_nets {}
+set port_gates 0
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set at_port 0
+  set queue [list $net]
+  while {$queue ne {} && !$at_port} {
+    set next [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [clock_loads $next] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[dict exists $port_registers [$inst getName]]} {
+        set at_port 1
+      }
+    }
+  }
+  if {$at_port} {
+    incr port_gates
+  } else {
+    lappend gated_nets $net
+  }
+}
+set sized [clock_size_buffers $gated_nets {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.100]
+puts "flow: trees below [llength $gated_nets] clock gates sized to [join [lmap {cell count} $sized {string cat $count " " $cell}] {, }]; $port_gates gates clock port registers and keep their trees"
+detailed_placement
+estimate_parasitics -placement
+
+# Balance on clock wires of the resistance of the layers that they are routed on
+# The platform's clock wire has about the resistance of Metal2, 2.49 ohm/um,
+# but global routing takes the trunk's 400 um station nets to Metal3,
+# Metal4 and Metal5, which average 0.95 ohm/um. On the platform's figure the
+# western stations ran 0.15 ns slower than routed, the taps there were
+# given too little delay, and the strip's western registers arrived 0.1 ns
+# early once routed. The flow's estimate returns after the balance.
+foreach corner {slow fast} scale {1.42 1.12} {
+  set_wire_rc -corner $corner -clock -resistance 0.953E-03 -capacitance [expr {1.44812E-04 * $scale}]
+}
+estimate_parasitics -placement
+
 # Delay each tap until its sinks reach the latest tap's mean arrival
 # A partition's registers count from its clock pin with the mean of the
 # earliest and latest register latency that its slow view gives.
 set ::clock_block_latency(fsc_partition) [clock_view_latency [flow_env PARTITION_SLOW_LIB] clk]
 set ::clock_delay_step 0.1
+# Each batch of delay buffers covers half of what its sinks still lack. With
+# whole batches three of the crossbar's port gates came 0.19 ns past the
+# target in a global-route trial, and their registers set the spread.
+set ::clock_delay_share 0.5
 puts [format "flow: partition clock latency %.3f ns from its slow view" $::clock_block_latency(fsc_partition)]
 clock_balance [concat $strip_taps $partition_taps] sg13g2_buf_4 4.0 [list $strip_root $strip_taps]
 detailed_placement
+flow_set_parasitics
 estimate_parasitics -placement
 
 # Return the mean register arrival of a clock at the slow corner
