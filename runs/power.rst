@@ -350,3 +350,52 @@ flag among them) and the top's 16 chains through the partitions (10,689).
 Not run on the first attempt: the spare checks and the floorplan checks, the
 stricter antenna probe on the top's GDS, the exception trace, the
 integration figures, the latency runs and the hand-off.
+
+Second attempt
+--------------
+
+The second attempt carries the six gated groups planned above, and changes
+the top's clock tree, which the first attempt left as release 1.2's. Each
+tree change below was judged at the top's clock stage and global route with
+the first attempt's partition views, before the build that records it:
+
+7. Hold the strip's taps and the clock gates in place while the tree builder
+   runs, after each gate is moved among its registers. The builder had moved
+   a root's driver to the middle of its sinks and stretched the trunk's nets.
+8. Size the free-running register and gate tap trees on ``sg13g2_buf_8``
+   where that holds 100 ps of slew at the slow corner, as in the partition.
+9. Size the trees below the clock gates whose registers are not at the top's
+   ports: each buffer takes the smallest of ``sg13g2_buf_4``, ``_8`` and
+   ``_16`` that holds 100 ps. In the trial, 350 of these buffers went from
+   ``sg13g2_buf_16`` to ``sg13g2_buf_4``, about 10,800 um2 of cell area.
+   They toggle only with their gates' enables, so their power saving is
+   small and is not counted.
+10. Balance the taps on clock wires of the routed layers' resistance
+    (0.95 ohm/um on Metal3 to Metal5, against the platform's 2.49 ohm/um),
+    in batches of delay buffers that cover half of what a branch still lacks.
+    With whole batches three crossbar port gates came 0.19 ns past the
+    target.
+11. Repair ``scan_en`` and ``test_mode`` at global route with their case
+    analysis lifted, for the four slews that failed the electrical check.
+
+Measures 7, 8 and 10, in the first trial, gave a routed estimate of 3.31 mW
+for the top's clock network against 4.08 mW unchanged
+(``scripts/clock_power_estimate.tcl``), so about 0.77 mW. In the last trial
+before the build, global route gave a register spread of 0.391 ns (about
+0.28 ns without the two scan lockup latches, which arrive first), 41 hold
+cells, setup -0.252 ns and hold -0.037 ns before the route stage's repair,
+and 396,653 um2 of cell area, against 408,795 um2 in the first attempt's
+sign-off. That trial also carried ``sg13g2_buf_4`` stations on the control
+clock's 1,100 um root chain, which global route showed doing little: the
+control registers still came 0.26 ns after the core's (0.30 ns without
+them). They were taken out, and that lateness stays for the hold repair.
+The goals stand as set.
+
+The partition's build on the second attempt's RTL needed three flow fixes,
+none of them a power measure: its global-route setup repair runs without
+buffer removal, since the resizer crashed there (signal 11 in its tree
+stitching); the closure round buffers an input port over its slew limit at
+its pin, since ``ld_wdata_i[16]``'s port buffer had been placed 470 um from
+its pin and the round stopped on the port's name; and each trunk station
+keeps one load of the fanout limit free, since the route stage's antenna
+repair hung a diode on ``clk_trunk_1``, which then drove 9 loads.
