@@ -31,9 +31,11 @@ export ROUTE_ANTENNA_ROUNDS ?= 3
 # corner's hold on the port band's scan hops by up to 0.03 ns. With the
 # spare cells, the partition's frame bank input A_DIN[26] lost 0.025 ns to
 # that reroute after a repair to 0.065 ns, so the second round keeps a
-# 0.09 ns margin.
+# 0.09 ns margin. Setup is repaired to 0.08 ns, since the specification's
+# target is +0.05 ns and the reroute took 0.018 ns from the partition's
+# program bank enable (+0.026 ns repaired, +0.008 ns at sign-off).
 export ECO_STAGE ?= eco
-export ECO_SETUP_MARGIN ?= 0.02
+export ECO_SETUP_MARGIN ?= 0.08
 export ECO_HOLD_MARGIN ?= 0.02
 ECO_FIRST_HOLD_MARGIN ?= 0.08
 ECO_SECOND_HOLD_MARGIN ?= 0.09
