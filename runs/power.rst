@@ -399,3 +399,121 @@ its pin, since ``ld_wdata_i[16]``'s port buffer had been placed 470 um from
 its pin and the round stopped on the port's name; and each trunk station
 keeps one load of the fanout limit free, since the route stage's antenna
 repair hung a diode on ``clk_trunk_1``, which then drove 9 loads.
+
+.. table:: Partition, first and second attempts
+
+   ====================================  =============  ==============
+   Figure                                First attempt  Second attempt
+   ====================================  =============  ==============
+   Power (sign-off)                      3.257 mW       2.889 mW
+   Clock class                           2.015 mW       1.848 mW
+   Sequential class                      0.634 mW       0.432 mW
+   Combinational class                   0.098 mW       0.098 mW
+   Macro class (SRAMs)                   0.511 mW       0.510 mW
+   Register clock pins, as run           0.555 mW       0.353 mW
+   Flip-flops behind a gate              1,924          1,964
+   Share of clock pins toggling          0.056          0.036
+   Clock gates                           60, 0.110 mW   64, 0.117 mW
+   Leaf buffers                          436, 0.524     435, 0.405 mW
+   Tree buffers                          170, 0.680     188, 0.655 mW
+   Delay chains                          218, 0.262     246, 0.252 mW
+   Clock latency (sign-off, slow)        1.985 ns       2.021 ns
+   Port skew (sign-off)                  0.136 ns       0.152 ns
+   Clock slew, typical (sign-off)        45.3 ps        47.4 ps
+   Hold buffers (``hold*`` cells)        93             120
+   Cell area (sign-off)                  276,134 um2    278,850 um2
+   Utilization (floorplan check)         52.8%          53.0%
+   Setup, slow corner                    +0.097 ns      +0.137 ns
+   Hold, fast corner                     +0.082 ns      +0.081 ns
+   ====================================  =============  ==============
+
+The partition of the second attempt is the build of 09d0828, which repairs
+setup to 0.08 ns in the closure rounds; the build of 5fef260, with the
+rounds' 0.02 ns, signed off at +0.008 ns on the path from ``instruction[36]``
+to the program bank's ``A_MEN``. It draws 2.889 mW, 0.37 mW under the first
+attempt against the 0.19 mW planned for its three new gates, as their leaf
+buffers fell quiet too (leaf buffers 0.524 to 0.405 mW). Its worst setup
+path is still ``instruction[36]`` to ``u_fetch.u_bank1.u_sram/A_MEN``
+(+0.137 ns, slow corner), whose launching register is clocked 0.67 ns after
+the bank, since the program banks hang on the channel tap ahead of the
+register trees. The floorplan check passes with 53.0% utilization, spares at
+2.27% of the level's own cells and the farthest register 171.0 um from a
+spare cluster; the 4 chains (501 to 502 flip-flops) are in place. The
+stricter antenna probe flags no gate in its GDS. The route stage's reroute
+still overflows by 1, at the Metal4 gcell (88, 2) of the port band, and
+detailed routing ends clean.
+
+.. table:: Top, first and second attempts
+
+   ====================================  =============  ==============
+   Figure                                First attempt  Second attempt
+   ====================================  =============  ==============
+   Power, four partitions included       18.572 mW      15.782 mW
+   Partitions (macro class)              13.027 mW      11.555 mW
+   Top's own cells                       5.545 mW       4.227 mW
+   Clock class                           3.872 mW       2.932 mW
+   Sequential class                      1.136 mW       0.777 mW
+   Combinational class                   0.537 mW       0.519 mW
+   Register clock pins, as run           0.840 mW       0.479 mW
+   ``clk`` trunk stations                15, 0.532      15, 0.549 mW
+   ``clk`` taps                          16, 0.336      20, 0.249 mW
+   ``clk`` delay chains                  136, 0.447     159, 0.624 mW
+   ``clk`` tree buffers                  156, 1.270     189, 0.610 mW
+   ``clk`` leaf buffers                  482, 0.870     476, 0.485 mW
+   ``clk`` clock gates                   59, 0.112      60, 0.114 mW
+   ``ctl_clk``, all parts                54, 0.294      56, 0.303 mW
+   Port skew (sign-off, slow)            0.334 ns       0.107 ns
+   Clock slew, typical (sign-off)        78.7 ps        57.5 ps
+   Hold buffers (``hold*`` cells)        337            83
+   Cell area (sign-off)                  408,795 um2    397,570 um2
+   Setup, slow corner                    +0.447 ns      +0.381 ns
+   Hold, fast corner                     +0.086 ns      +0.090 ns
+   ====================================  =============  ==============
+
+The top of the second attempt is the build of 09d0828 on that partition, and
+its sign-off passes (30 checks; the record check was written by this run).
+It draws 15.782 mW, 2.79 mW under the first attempt and 65% under release
+1.2's 45.31 mW. The partitions give 1.47 mW of that and the top's own cells
+1.32 mW, against 0.36 mW planned for the three new gated groups and about
+0.77 mW for the tree: the clock class fell from 3.872 to 2.932 mW, its tree
+buffers from 1.270 to 0.610 mW and its leaf buffers from 0.870 to
+0.485 mW, while the delay chains that balance the sized trees to the
+partitions' latency rose from 0.447 to 0.624 mW (159 links against 136).
+
+``make clock-figures`` on both sign-off runs gives a routed register spread
+at the slow corner of 0.295 ns in the partition (1.987 to 2.282 ns) and
+0.227 ns at the top (2.913 to 3.140 ns), and 0.579 ns flat (2.913 to
+3.491 ns), with a flat mean insertion delay of 3.255 ns, 0.053 ns over the
+baseline's. The flat spread misses its target of 0.50 ns: the top balances
+each partition's clock pin to the mean of its slow view's earliest and
+latest register latency, so the partitions' latest registers arrive at
+3.491 ns against the top's latest at 3.140 ns (``make flat-timing`` gives a
+partition skew of +0.292 ns at the slow corner).
+
+``make flat-timing`` gives +0.137 ns setup and +0.040 ns hold in the
+functional mode, the hold at the fast corner on the top's output ports
+``gen_desc_o[14]`` and its neighbours, from their registers; the top's own
+sign-off reads its worst hold at +0.090 ns. Flat hold misses the target of
++0.05 ns by 0.010 ns. The scan shift check passes through the top's 16
+chains through the partitions (10,689 flip-flops), and the top's floorplan
+check passes with spares at 2.28% of its own cells and the farthest register
+176.2 um from a cluster. The stricter antenna probe flags 2 gates in the
+top's GDS, in the central strip at x = 328 um, at a ratio of 200.4 on
+Metal3, within the allowance of 220.
+
+Still missed at the top: cell area, 397,570 um2 against release 1.2's
+393,424 um2, with 60 clock gates against the baseline's 23 and their
+enables, and hold buffers, 83 against the baseline's 61.
+
+.. table:: Savings of the second attempt, as measured
+
+   ==========================================  ========  ========
+   Measure                                     Planned   Measured
+   ==========================================  ========  ========
+   Partition, three new gated groups           0.19 mW   0.37 mW
+   Top's own cells, gated groups and the tree  1.13 mW   1.32 mW
+   Top, with its four partitions               1.9 mW    2.79 mW
+   ==========================================  ========  ========
+
+The layout shows only the sum at each level, so no single measure is
+measured on its own.

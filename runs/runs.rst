@@ -54,6 +54,10 @@ partition, Metal4 whole   396b2a3  global route     -0.299   -0.420   +0.030   1
 partition, baseline       19fd73f  sign-off         +0.421   0.000    +0.035   0         0     259,085      `power.rst`_
 top, baseline             19fd73f  sign-off         +0.412   0.000    +0.095   0         0     394,287      `power.rst`_
 partition, gated          4b077e1  sign-off         +0.097   0.000    +0.082   1 (c)     0     276,134      `power.rst`_
+top, gated                1d89b25  sign-off         +0.447   0.000    +0.086   0         0     408,795      `power.rst`_
+partition, second attempt 5fef260  sign-off         +0.008   0.000    +0.082   1 (c)     0     278,680      `power.rst`_
+partition, 0.08 ns repair 09d0828  sign-off         +0.137   0.000    +0.081   1 (c)     0     278,850      `power.rst`_
+top, second attempt       09d0828  sign-off         +0.381   0.000    +0.090   0         0     397,570      `power.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. (b) is the sixth pass's routed

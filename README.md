@@ -55,35 +55,41 @@ registers that every partition and the top keep for the 256 qubits ran on
 the free clock, though their data changes only when a result arrives or is
 cleared. The first attempt gates them in the RTL, and sizes the
 partition's free-running trees down and balances them with `sg13g2_buf_1`
-stages (runs/power.rst, Plan). The baseline is the folded RTL on release 1.2's
-flow, with three routing fixes that its placement needed (runs/power.rst,
-Baseline). Figures are the sign-off's at the typical corner on the locked
-workload, from `make power-breakdown` on each run's sign-off outputs.
+stages (runs/power.rst, Plan). The second attempt gates six smaller groups,
+and gives the top the partition's tree changes, with the trees below its
+clock gates sized too and the taps balanced at the routed layers'
+resistance (runs/power.rst, Second attempt). The baseline is the folded RTL
+on release 1.2's flow, with three routing fixes that its placement needed
+(runs/power.rst, Baseline). Figures are the sign-off's at the typical corner
+on the locked workload, from `make power-breakdown` on each run's sign-off
+outputs; spread and insertion delay are from `make clock-figures`, flat slack
+from `make flat-timing`.
 
-| Figure | Release 1.2 (ECO 1 layout) | Baseline (build of 19fd73f) | First attempt (partition 4b077e1, top 1d89b25) | Target |
-|---|---|---|---|---|
-| Partition power | 8.73 mW | 8.815 mW | 3.257 mW | goal 5.4 mW (10% under 1.2: 7.85 mW) |
-| Top power, four partitions included | 45.31 mW | 45.348 mW | 18.572 mW | goal 28.7 mW (10% under 1.2: 40.78 mW) |
-| Partition clock class | 4.50 mW | 4.591 mW | 2.015 mW | recorded |
-| Top's own clock class | 5.03 mW | 4.694 mW | 3.872 mW | recorded |
-| Routed `clk` register arrival spread, slow corner | partition 0.420, top 0.505, flat 0.623 ns | partition 0.197, top 0.235, flat 0.289 ns | partition 0.217, **top 0.504, flat 0.786 ns (missed)** | at most 0.40 ns a level, 0.50 ns flat |
-| Mean flat `clk` insertion delay, slow corner | 3.371 ns | 3.202 ns | 3.265 ns (+0.063 ns) | at most 0.2 ns over the baseline's |
-| Port skew (sign-off) | partition 0.184, top 0.204 ns | partition 0.114, top 0.139 ns | partition 0.136, **top 0.334 ns (missed)** | at most 0.30 ns a level |
-| Clock slew at typical (sign-off) | 37.0 and 68.3 ps | 37.4 and 53.5 ps | 45.3 and 78.7 ps | at most 150 ps |
-| Hold buffers (`hold*` cells) | recorded | partition 165, top 61 | partition 93, **top 337 (missed)** | no more than the baseline's |
-| Setup and hold slack (sign-off) | partition +0.191 / +0.040, top +0.192 / +0.097 ns | partition +0.421 / +0.035, top +0.412 / +0.095 ns | partition +0.097 / +0.082, top +0.447 / +0.086 ns | at least +0.05 ns each |
-| Flat setup and hold slack, functional mode | +0.099 / +0.040 ns | +0.400 / +0.035 ns | +0.097 / **+0.014 ns (missed)**; the top clocks the partitions' registers up to 0.487 ns late at the slow corner | at least +0.05 ns each |
-| Stricter antenna probe, partition | 226.3 | no gate flagged | no gate flagged | at most 220 |
-| Stall flag in scan | no chain | in a chain; the partition's 4 chains of 501 to 502 flops shift (top not run) | in a chain; the partition's 4 chains (2,007 flops) and the top's 16 through the partitions (10,689 flops) shift | in a chain; every chain shifts |
-| Spares, share and reach | 2.42% / 2.36%, 178.5 / 169.0 um | not measured | not measured | 1 to 3%, at most 200 um |
-| Partition utilization (sign-off) | 51.8% | 51.8% | 52.8% | 52 +/- 1.5% |
-| Global-route overflow before detailed routing | 0 | 0 at both levels | partition 0 at groute and **1 at the route stage's reroute (missed)**, top 0 | 0 |
-| Top cell area (sign-off) | 393,424 um2 | 394,287 um2 | **408,795 um2 (missed)** | no more than 1.2's |
-| Sign-off | SIGNOFF PASS | partition FAIL (electrical: a trunk station's fanout of 9; record), top FAIL (levels, record) | partition FAIL (record only), top FAIL (electrical: 4 slews into the partitions at the slow corner; levels, since the partition's run failed; record) | SIGNOFF PASS and `--release` |
+| Figure | Release 1.2 (ECO 1 layout) | Baseline (build of 19fd73f) | First attempt (partition 4b077e1, top 1d89b25) | Second attempt (build of 09d0828) | Target |
+|---|---|---|---|---|---|
+| Partition power | 8.73 mW | 8.815 mW | 3.257 mW | 2.889 mW | goal 5.4 mW (10% under 1.2: 7.85 mW) |
+| Top power, four partitions included | 45.31 mW | 45.348 mW | 18.572 mW | 15.782 mW | goal 28.7 mW (10% under 1.2: 40.78 mW) |
+| Partition clock class | 4.50 mW | 4.591 mW | 2.015 mW | 1.848 mW | recorded |
+| Top's own clock class | 5.03 mW | 4.694 mW | 3.872 mW | 2.932 mW | recorded |
+| Routed `clk` register arrival spread, slow corner | partition 0.420, top 0.505, flat 0.623 ns | partition 0.197, top 0.235, flat 0.289 ns | partition 0.217, **top 0.504, flat 0.786 ns (missed)** | partition 0.295, top 0.227, **flat 0.579 ns (missed)** | at most 0.40 ns a level, 0.50 ns flat |
+| Mean flat `clk` insertion delay, slow corner | 3.371 ns | 3.202 ns | 3.265 ns (+0.063 ns) | 3.255 ns (+0.053 ns) | at most 0.2 ns over the baseline's |
+| Port skew (sign-off) | partition 0.184, top 0.204 ns | partition 0.114, top 0.139 ns | partition 0.136, **top 0.334 ns (missed)** | partition 0.152, top 0.107 ns | at most 0.30 ns a level |
+| Clock slew at typical (sign-off) | 37.0 and 68.3 ps | 37.4 and 53.5 ps | 45.3 and 78.7 ps | 47.4 and 57.5 ps | at most 150 ps |
+| Hold buffers (`hold*` cells) | recorded | partition 165, top 61 | partition 93, **top 337 (missed)** | partition 120, **top 83 (missed)** | no more than the baseline's |
+| Setup and hold slack (sign-off) | partition +0.191 / +0.040, top +0.192 / +0.097 ns | partition +0.421 / +0.035, top +0.412 / +0.095 ns | partition +0.097 / +0.082, top +0.447 / +0.086 ns | partition +0.137 / +0.081, top +0.381 / +0.090 ns | at least +0.05 ns each |
+| Flat setup and hold slack, functional mode | +0.099 / +0.040 ns | +0.400 / +0.035 ns | +0.097 / **+0.014 ns (missed)**; the top clocks the partitions' registers up to 0.487 ns late at the slow corner | +0.137 / **+0.040 ns (missed)**, on the top's `gen_desc_o` output ports | at least +0.05 ns each |
+| Stricter antenna probe | partition 226.3 | partition: no gate flagged | partition: no gate flagged | partition: no gate flagged; top: 2 gates at 200.4 | at most 220 |
+| Stall flag in scan | no chain | in a chain; the partition's 4 chains of 501 to 502 flops shift (top not run) | in a chain; the partition's 4 chains (2,007 flops) and the top's 16 through the partitions (10,689 flops) shift | as in the first attempt | in a chain; every chain shifts |
+| Spares, share and reach | 2.42% / 2.36%, 178.5 / 169.0 um | not measured | not measured | 2.27% / 2.28%, 171.0 / 176.2 um | 1 to 3%, at most 200 um |
+| Partition utilization (floorplan check) | 51.8% | 51.8% | 52.8% | 53.0% | 52 +/- 1.5% |
+| Global-route overflow before detailed routing | 0 | 0 at both levels | partition 0 at groute and **1 at the route stage's reroute (missed)**, top 0 | as in the first attempt (**missed**) | 0 |
+| Top cell area (sign-off) | 393,424 um2 | 394,287 um2 | **408,795 um2 (missed)** | **397,570 um2 (missed)** | no more than 1.2's |
+| Sign-off | SIGNOFF PASS | partition FAIL (electrical: a trunk station's fanout of 9; record), top FAIL (levels, record) | partition FAIL (record only), top FAIL (electrical: 4 slews into the partitions at the slow corner; levels, since the partition's run failed; record) | SIGNOFF PASS at both levels in the runs that wrote `runs/signoff.csv` (record not compared); no `--release` run | SIGNOFF PASS and `--release` |
 
-The sign-off's record check compares each run with `runs/signoff.csv`,
-which holds release 1.2's figures, so it fails on any run that moves power
-by more than 2%; the release commit will carry the new figures.
+`runs/signoff.csv` holds the figures of the second attempt's build of
+09d0828, written by the sign-off runs of that build with `--record`. A
+release run still has to rebuild both levels from a clean checkout and
+compare its figures with them.
 
 ## Release 1.2: spare cells and ECO 1
 
@@ -219,10 +225,11 @@ figures, the latency runs on the final netlists and the hand-off views.
 `signoff run signoff/NAME.toml --release` then passed on all four
 configurations (runs/release.rst).
 
-Release 1.3 is not signed off. The figures of its first attempt, in the
-table of release 1.3 above, come from builds of the main line in the
-project's own build folder (runs/power.rst); no release run of 1.3 has been
-made.
+Release 1.3 is not signed off. The figures of its attempts, in the table of
+release 1.3 above, come from builds of the main line in the project's own
+build folder (runs/power.rst); no release run of 1.3 has been made. The
+figures of this README come from the build of 09d0828, whose sign-off runs
+passed at both levels.
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -244,45 +251,46 @@ excepted endpoint to its exception (runs/constraints.rst).
 
 So far release 1.3 closes the fold of ECO 1 into the RTL, bench, cases and
 model (the case generator writes the 85 committed cases unchanged), the stall
-flag's flip-flop in a scan chain (4 chains of 501 to 502 flip-flops shift in
-the baseline and the first attempt), the power breakdown script with its
-self-test, the baseline's breakdown and the plan, and the power goals of both
-levels.
+flag's flip-flop in a scan chain (the partition's 4 chains and the top's 16
+shift in the second attempt), the power breakdown script with its self-test,
+the baseline's breakdown and the plan, the power goals of both levels, which
+the second attempt meets (2.889 mW against 5.4 mW, 15.782 mW against
+28.7 mW), and its spread, port skew, slew, setup and hold at each level.
 
 Open:
 
 - Release 1.3 has no release run, no hand-off and no `--release` verdict.
-  Its integration notes, layout pictures and `runs/signoff.csv` still give
-  release 1.2's figures.
-- The first attempt's top misses six targets, all tied to its clock tree,
-  which is release 1.2's: routed spread 0.504 ns (flat 0.786 ns), port skew
-  0.334 ns, 337 hold buffers against the baseline's 61, cell area
-  408,795 um2 against 393,424 um2, flat hold +0.014 ns at the fast corner,
-  with the partitions' registers clocked up to 0.487 ns after the top's at
-  the slow corner, and four slews into the partitions over the slow
-  corner's limit, which fail the electrical check. The partition's
-  tree changes, carried to the top's clock script and balanced at the routed
-  layers' resistance, met spread, port skew and hold cells at global route,
-  but global route then missed setup by 0.78 ns on the readout gates'
-  enables (runs/power.rst); they are not yet in the flow.
-- The sign-off's record check fails on every run of release 1.3, because
-  `runs/signoff.csv` holds release 1.2's figures and power moved by over
-  2%. The partition's record failure also fails the top's levels check.
-- On the main line's RTL, the floorplan check projects the placed
-  partition's utilization to 53.5% at sign-off (50.1% placed, grown by
-  1.21), at the edge of the 52 +/- 1.5% band. The first attempt signed off
-  at 52.8%.
-- Six smaller register groups are gated in the RTL on the main line
-  (runs/power.rst, second attempt), with lock, bench, coverage and mutants
-  passing at both levels, and have not been laid out. At the top, five
-  mutants survive the sign-off's draw on that RTL (28 of 30 and 17 of 20
-  caught, over the bars): a started flag of partition 3's slot 7, a result
-  flag's lost reset that the prover left undecided, each half of one port
-  group's compare in two partitions, and a readout lane mutant that the
-  lane gates now hide.
+  Its integration notes and layout pictures still give release 1.2's
+  figures. `runs/signoff.csv` holds the second attempt's.
+- The second attempt misses five targets, each for the second time:
+  - flat spread 0.579 ns against 0.50 ns: the top balances each partition's
+    clock pin to the mean of its view's earliest and latest register
+    latency, and the partitions' latest registers arrive at 3.491 ns
+    against the top's latest at 3.140 ns;
+  - flat hold +0.040 ns against +0.05 ns, at the fast corner on the top's
+    `gen_desc_o` output ports, which the top's own sign-off reads at
+    +0.090 ns or more;
+  - the top's 83 hold buffers against the baseline's 61;
+  - the top's cell area, 397,570 um2 against release 1.2's 393,424 um2,
+    with 60 clock gates against 23 and their enables;
+  - the partition route stage's global-route overflow of 1 (below).
+
+  Each needs a third, different attempt, or a pending row with its best
+  figure and what limits it, before the release.
+- At global route, the control clock's registers came 0.26 ns after the core
+  clock's in the last trial, since its 1,100 um root net routes slower than
+  estimated; stations on that net did not help and were taken out. At
+  sign-off they arrive at 3.007 to 3.111 ns, inside the core clock's 2.913
+  to 3.140 ns, and the hold repair covers the crossings.
+- At the top, five mutants survive the sign-off's draw on the second
+  attempt's RTL (28 of 30 and 17 of 20 caught, over the bars): a started
+  flag of partition 3's slot 7, a result flag's lost reset that the prover
+  left undecided, each half of one port group's compare in two partitions,
+  and a readout lane mutant that the lane gates now hide.
 - The partition's route stage reroutes the repaired netlist with an overflow
-  of 1 in the port band, where the 32 result port gates' trees run on Metal4
-  and Metal5 with every clock net. The flow now lets such a route go on to
+  of 1 in the port band (Metal4, gcell (88, 2) in the second attempt), where
+  the 32 result port gates' trees run on Metal4 and Metal5 with every clock
+  net. The flow now lets such a route go on to
   detailed routing with its congested guides cleared
   (`ROUTE_ALLOW_OVERFLOW`), and detailed routing ended clean; the groute
   stage's route has no overflow. The target of no overflow is missed at that
@@ -309,17 +317,15 @@ Open:
   never repaired it. The partition now places a diode beside each SRAM input
   driven from over 100 um. The probe flags no gate in the first attempt's
   partition GDS, nor in the baseline's, which has no such diodes, so the
-  diodes' own effect is not shown. The top's GDS has not been probed.
+  diodes' own effect is not shown, nor in the second attempt's. On the
+  second attempt's top GDS the probe flags 2 gates in the central strip at
+  x = 328 um, at a ratio of 200.4 (Metal3), within the allowance of 220.
 - The sign-off's power run adds each flip-flop clock pin's unconditional
   internal power group to its conditional ones, so a free-running
   `sg13g2_sdfrbpq_1` counts 0.0406 pJ a cycle against 0.0215 pJ by the
   Liberty states (runs/power.rst). The goals are set on the sign-off's
   figure as it stands. This was inferred from the figures; the power tool's
   source was not read.
-- The top's clock tree is release 1.2's in the first attempt, with
-  `sg13g2_buf_4` delay chains. The partition's tree sizing and hold of taps
-  and gates have been carried to the top on a branch and judged at the clock
-  stage only.
 - The partition's clock stage estimates its registers at 1.743 to 1.880 ns
   and the route gives 1.898 to 2.203 ns in release 1.1 (release 1.0: 1.439
   to 1.676 and 1.665 to 2.066 ns; release 1.2: up to 1.895 and 1.909 to
@@ -390,7 +396,7 @@ platform in `$FLOW_HOME`.
 | `make kit` | the run-time copy of the platform without the withdrawn shapes |
 | `make place-partition` | synthesis, floorplan, power grid, scan and placement of the partition |
 | `make place-top` | the same for the top, on the partition's abstract views |
-| `make signoff` | every level to GDS from a clean checkout, the sign-off command at each level, the project's own checks, the integration figures, the latency runs on the final netlists and the hand-off views, with a verdict table in `build/release/` |
+| `make signoff` | every level to GDS from a clean checkout, the sign-off command at each level, the project's own checks, both levels' power breakdown with its self-test, the integration figures, the latency runs on the final netlists and the hand-off views, with a verdict table in `build/release/` |
 | `make clock-figures` | register clock arrival at each level and flat, the sign-off clock figures and the cells by class, in `build/checks/clock_figures/` |
 | `make integration-figures` | the top's cross-domain, reset-bound and port-group slacks on its sign-off layout, in `build/integration/figures.txt` |
 | `make latency` | the rebanking latencies and throughput on the RTL and on both final netlists (`runs/rebanking.rst`) |
