@@ -517,3 +517,14 @@ enables, and hold buffers, 83 against the baseline's 61.
 
 The layout shows only the sum at each level, so no single measure is
 measured on its own.
+
+A trial for the flat spread balanced each partition's clock pin to its slow
+view's latest clock latency (2.108 ns) in place of the mean of its earliest
+and latest (1.610 ns), on branch ``third-attempt``. At the clock stage the
+partitions' pins still arrived at 1.558 to 1.615 ns, since they already hang
+on the trunk's shortest path, and every other branch was delayed to match:
+the top's mean insertion delay went from 3.186 to 3.684 ns, against the
+target of at most 0.2 ns over the baseline's. The trial was stopped there
+and is not in the flow. The flat spread is bound by the trunk's latency to
+the partitions' pins and the partition's own insertion delay (about 2.0 ns
+at the slow corner), which the top's registers can only match by waiting.

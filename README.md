@@ -276,7 +276,12 @@ Open:
   - the partition route stage's global-route overflow of 1 (below).
 
   Each needs a third, different attempt, or a pending row with its best
-  figure and what limits it, before the release.
+  figure and what limits it, before the release. A trial that balanced the
+  partitions' pins to their views' latest clock latency delayed the top's
+  other branches to match (mean insertion 3.186 to 3.684 ns at the clock
+  stage, over the 0.2 ns allowed) and was stopped (runs/power.rst): the flat
+  spread is bound by the trunk's latency to the partitions' pins and the
+  partition's own insertion delay.
 - At global route, the control clock's registers came 0.26 ns after the core
   clock's in the last trial, since its 1,100 um root net routes slower than
   estimated; stations on that net did not help and were taken out. At
