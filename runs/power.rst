@@ -422,7 +422,7 @@ repair hung a diode on ``clk_trunk_1``, which then drove 9 loads.
    Clock slew, typical (sign-off)        45.3 ps        47.4 ps
    Hold buffers (``hold*`` cells)        93             120
    Cell area (sign-off)                  276,134 um2    278,850 um2
-   Utilization (floorplan check)         52.8%          53.0%
+   Utilization                           52.8%          53.0%
    Setup, slow corner                    +0.097 ns      +0.137 ns
    Hold, fast corner                     +0.082 ns      +0.081 ns
    ====================================  =============  ==============
@@ -439,7 +439,9 @@ the bank, since the program banks hang on the channel tap ahead of the
 register trees. The floorplan check passes with 53.0% utilization, spares at
 2.27% of the level's own cells and the farthest register 171.0 um from a
 spare cluster; the 4 chains (501 to 502 flip-flops) are in place. The
-stricter antenna probe flags no gate in its GDS. The route stage's reroute
+stricter antenna probe flags no gate in its GDS. The second attempt's
+utilization is the floorplan check's, on the finished database; the first
+attempt's is the figure recorded then. The route stage's reroute
 still overflows by 1, at the Metal4 gcell (88, 2) of the port band, and
 detailed routing ends clean.
 
