@@ -260,8 +260,10 @@ module fsc_loader (
           end
         end
         default: begin
-          // Reset starts here too, so that a request left high across a core reset is never served
-          if (!request) begin
+          // Reset starts here too, so that a request left high across a core reset is never served.
+          // Arm only once the in-reset flag has fallen. A request that the control side raised before
+          // it saw the flag is high by then, and is let go until that side has ended it.
+          if (!request && settled_second) begin
             acknowledge <= 1'b0;
             state       <= Idle;
           end

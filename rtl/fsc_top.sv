@@ -94,9 +94,9 @@ module fsc_top (
   );
 
   // Carry the core-in-reset flag to the control clock
+  // The synchronizer has no reset, so that a control reset leaves it showing the core's state.
   fsc_sync u_core_reset_flag_sync (
     .clk   (ctl_clk),
-    .rst_n (control_rst_n),
     .d     (core_in_reset),
     .q     (core_in_reset_seen)
   );
