@@ -177,7 +177,8 @@ Reset asserted alone        Effect
 ``ctl_rst_n``               Clears the AXI slave, whose ready and valid outputs stay low. The core keeps
                             running its shot. A core-domain access that the core has already taken
                             completes in the core, and its response is lost. The slave takes accesses
-                            again two ``ctl_clk`` edges after ``ctl_rst_n`` rises.
+                            again two ``ctl_clk`` edges after ``ctl_rst_n`` rises. ``STATUS`` bit 0
+                            shows the core's state throughout.
 =========================== ===========================================================================
 
 The functional constraints bound the wire from each reset pin to its first

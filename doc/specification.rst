@@ -140,8 +140,8 @@ to the same mean insertion delay.
 The core domain cannot tell which ``clk`` edge carries a ``ctl_clk`` edge, so
 every signal between the domains is a level request and acknowledge pair,
 and each side acts once on a change. The AXI bridge uses a four-phase
-handshake. The loader arms only after it has seen the request low, so a
-request left high across a core reset is never carried out.
+handshake. After a core reset the loader arms only once it has seen the
+request low, so a request left high across the reset is never carried out.
 
 Each reset is asserted and released through a two-stage synchronizer in its
 own domain. Paths between the domains and into the memories are timed, not
@@ -151,6 +151,12 @@ setup window, or a memory's address and enable in the middle of a write.
 The core-in-reset flag reaches ``ctl_clk``
 through a two-stage synchronizer. The flag is stretched by two ``clk`` cycles
 after the core reset is released, so that a ``ctl_clk`` edge always sees it.
+The loader also waits for its own flag to fall before it arms. After a short
+reset the flag reaches the AXI slave only once the core is out of reset, and
+the slave can raise a request on the flag's old value until then. That request
+is high by the time the flag falls, and the loader lets it go until the slave
+has ended it with SLVERR. The synchronizer has no reset, so that ``STATUS``
+shows the core's state across a control reset too.
 
 The design has full scan with clock gating. Every flip-flop is a scan
 flip-flop, and clock gates are ``sg13g2_slgcp_1`` cells whose test enable is
