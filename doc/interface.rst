@@ -122,10 +122,12 @@ order, and on each line a partition's descriptors are transferred in program
 order. A descriptor that waits in a port register for its generator does not
 hold back the partition's later descriptors for other lines, so transfers on
 different lines can come in any order. Each line takes descriptors from the
-four partitions by round robin: the partition granted last has the lowest
-priority at the next grant. A partition's descriptor that is not yet in a port
-register waits for its own line, and the partition's next descriptor waits
-behind it.
+four partitions by round robin. After a grant to partition *p*, priority falls
+in the order *p* + 1, *p* + 2, *p* + 3 and *p*, modulo 4. Every grant counts,
+contended or not, and after a core reset partition 0 comes first. At most one
+descriptor of a partition enters a port register at each edge. A partition's
+descriptor that is not yet in a port register waits for its own line, and the
+partition's next descriptor waits behind it.
 
 Shot port
 ~~~~~~~~~
@@ -134,19 +136,40 @@ A shot starts at the first rising level of ``shot_trig_i`` seen while no shot
 is running. The trigger is sampled at edge 1 and compared with its value at the
 edge before, and the shot starts at edge 2: partitions begin fetching at PC 0,
 ``shot_busy_o`` rises in cycle 2, and every arrived bit is cleared at edge 2.
-A rising level seen while a shot runs is ignored. A write of 1 to bit 0 of
+The instruction at PC 0 enters the instruction register at edge 4, so a
+``PLAY`` at PC 0 is on ``gen_*`` in cycle 9. A write of 1 to bit 0 of
 ``SHOT_CTRL`` starts a shot in the same way.
 
-A partition has finished its shot when it has halted, its pipeline is empty,
-and the result of every ``MEAS`` it issued in the shot has arrived. The shot
-ends when every partition has finished. When the shot cycle counter reaches a
-non-zero ``SHOT_LENGTH``, or on a write of 1 to bit 1 of ``SHOT_CTRL``, each
-partition stops fetching, lets the instructions already fetched complete, and
-halts. ``shot_busy_o`` falls once every partition has finished, so a shot that
-is stopped with measurements in flight stays busy until their results arrive.
-A result of one shot therefore never reaches the next, whose start clears
-every arrived bit. A measurement whose result never comes keeps the shot busy
-until the core is reset.
+A rising level sampled at the edge at which ``shot_busy_o`` falls, or later,
+starts the next shot. One sampled earlier is ignored. After a core reset the
+trigger's value at the edge before counts as low, and a trigger that is high
+in the first cycle after the release starts a shot.
+
+A partition has finished its shot when it has halted, its own pipeline up to
+its descriptor register is empty, and the result of every ``MEAS`` it issued
+in the shot has arrived. Its descriptors that wait in the top's input buffer
+or in a generator port register do not keep the shot running. They are
+transferred after ``shot_busy_o`` falls, before the partition's descriptors of
+the next shot. The shot ends when every partition has finished.
+
+A shot is stopped at the edge at which ``SHOT_CYCLES`` becomes equal to a
+non-zero ``SHOT_LENGTH``, or by a write of 1 to bit 1 of ``SHOT_CTRL``. A
+length written below the cycles already run therefore does not stop the
+running shot, unless ``SHOT_CYCLES`` wraps round 2^32 and reaches it again. At
+a stop each partition stops issuing and halts. Instructions that have left the
+instruction register complete. The one in it and those fetched behind it are
+dropped, even a ``WAIT``, ``MEAS`` or ``BR`` that is waiting there. With a
+``SHOT_LENGTH`` of *L* and a trigger presented in cycle 0, the instructions
+that leave the instruction register up to edge *L* + 3 complete. For example,
+if every partition runs ``PLAY``, ``WAIT`` 400, four ``PLAY`` instructions and
+``HALT`` with every generator ready and a ``SHOT_LENGTH`` of 100, each plays
+only its first ``PLAY``, and ``shot_busy_o`` falls at edge 106.
+
+``shot_busy_o`` falls once every partition has finished, so a shot that is
+stopped with measurements issued stays busy until their results arrive. A
+result of one shot therefore never reaches the next, whose start clears every
+arrived bit. A measurement whose result never comes keeps the shot busy until
+the core is reset.
 
 Instruction set
 ---------------
@@ -253,6 +276,8 @@ is the partition number, one edge after it leaves the instruction register.
 
 A result for a qubit must not arrive before that qubit's measurement
 descriptor has left the block, because a clear that meets or follows it wins.
+A result for a qubit that no ``MEAS`` of the shot measures may arrive at any
+time and is stored like any other.
 
 A ``MEAS`` that waits for a result presented on ``rdo_*`` in cycle 0 leaves the
 instruction register at edge 5, one edge after a waiting ``BR`` would, so its
@@ -298,7 +323,8 @@ AXI4-Lite slave
 The slave runs on ``ctl_clk``. It takes one access at a time. Addresses are
 byte addresses of 32-bit words, and bits 1:0 are ignored. A write needs all
 four strobes. A write with fewer strobes gets SLVERR and has no effect.
-Addresses that no register decodes return SLVERR, and reads of them return 0.
+Addresses that no register decodes return SLVERR. A read that returns SLVERR
+returns 0, and bits that a register does not define read 0.
 
 Control-domain registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,10 +348,15 @@ core as a level request and returns when the core acknowledges. Partition *p*
 Address                          Name               Access Reset      Content
 ================================ ================== ====== ========== ==========================================
 0x00100                          ``SHOT_CTRL``      RW     0          write: bit 0 starts a shot, bit 1 stops
-                                                                      it; read: bit 0 is ``shot_busy_o``
+                                                                      it; read: bit 0 is ``shot_busy_o``.
+                                                                      Bit 0 acts only while no shot runs and
+                                                                      bit 1 only while one runs, so a write of 3
+                                                                      starts a shot when none runs and stops
+                                                                      the running one otherwise.
 0x00104                          ``SHOT_LENGTH``    RW     0          bits 23:0: shot length in cycles, 0 for
                                                                       no limit
-0x00108                          ``SHOT_CYCLES``    RO     0          cycles since the last shot start, held
+0x00108                          ``SHOT_CYCLES``    RO     0          cycles in which ``shot_busy_o`` has been
+                                                                      high since the last shot start, held
                                                                       when the shot ends
 0x0010C                          ``SHOT_COUNT``     RO     0          shots started since reset
 0x00200 + 4k, k = 0 to 7         ``RESULT_VALUE``   RO     0          value bits of qubits 32k to 32k + 31
@@ -338,8 +369,12 @@ base + 0x2000 + 8f + 4           ``FRAME``          RW     --         detuning i
 base + 0x2800 + 4q, q = 0 to 63  ``LINE``           RW     q mod 8    bits 2:0: the generator line of local
                                                                       qubit q
 base + 0x2900                    ``GATES``          RO     0          gates retired since the last shot start
-base + 0x2904                    ``STATE``          RO     0          bit 0: running; bit 1: stalled (ECO 1);
-                                                                      bits 25:16: PC
+base + 0x2904                    ``STATE``          RO     0          bit 0: running, from the edge after the
+                                                                      one at which the shot starts until the
+                                                                      partition has finished; bit 1: stalled
+                                                                      (ECO 1); bits 25:16: the address of the
+                                                                      last instruction fetched (*h* + 1
+                                                                      modulo 1,024 after a ``HALT`` at *h*)
 ================================ ================== ====== ========== ==========================================
 
 A 64-bit ``PROGRAM`` or ``FRAME`` word is written in two accesses. A write to
@@ -347,8 +382,11 @@ the low half only stores it in a holding register. A write to the high half
 writes the whole word, with the low half from the holding register. The block
 has one holding register for every partition and both memories, changed only
 by low-half writes that return OKAY, and cleared by the core reset. Each read
-reads the whole word from memory and returns the half addressed. A write to a
-read-only register returns SLVERR and has no effect.
+reads the whole word from memory and returns the half addressed. An AXI read
+of a ``FRAME`` word returns the memory word, whose phase and detuning are
+those last written by a load or by the program, even where a shot start has
+since returned them to 0 for the program. A write to a read-only register
+returns SLVERR and has no effect.
 
 ``ID`` bits 7:0 give the revision. Revision 1 (0x46534301) is the base layout
 of release 1.2 and every earlier release. Revision 2 (0x46534302) is the same
@@ -408,7 +446,8 @@ every port of the domain works as in normal operation: a result or a shot
 trigger presented in that cycle is taken.
 
 While ``STATUS`` bit 0 reads 1, every core-domain access returns SLVERR with
-no effect, and an access that was waiting for the core ends with SLVERR. The
+no effect, and an access that was waiting for the core ends with SLVERR. A
+write among those that were waiting may or may not have been carried out. The
 bit rises at the third rising ``ctl_clk`` edge after ``rst_n`` falls and falls
 at the fourth after ``rst_n`` rises. Either can come one edge later when
 ``rst_n`` changes so close to a ``ctl_clk`` edge that the synchronizer takes
@@ -447,10 +486,11 @@ Port                        Dir    Function
 ``ld_error_o``              out    with ``ld_done_o``: refused, a shot is running
 ``ld_rdata_o[63:0]``        out    read data, valid with ``ld_done_o``
 ``run_start_i``             in     one-cycle pulse: a shot starts
-``run_stop_i``              in     one-cycle pulse: stop fetching and halt
+``run_stop_i``              in     one-cycle pulse: stop issuing and halt
 ``run_partition_i[1:0]``    in     partition number, tied at the instance
-``run_halted_o``            out    the partition has finished its shot: halted, pipeline empty, no
-                                   ``MEAS`` waiting for its result
+``run_halted_o``            out    the partition has finished its shot: halted, pipeline empty
+                                   up to the descriptor register, no ``MEAS`` waiting for its
+                                   result
 ``desc_valid_o``            out    the descriptor register holds a descriptor
 ``desc_ready_i``            in     the top can take descriptors (see below)
 ``desc_line_o[2:0]``        out    generator line

@@ -83,8 +83,9 @@ Distance  Where the newer value is taken                   When the compare is m
 ========= ================================================ ==========================================
 
 Newer values win over older ones. At shot start a 256-bit written-this-shot
-vector is cleared. A read of a frame whose bit is clear returns phase 0 and
-detuning 0 with the stored frequency, and every write sets the frame's bit.
+vector is cleared, and every write from the update register sets the frame's
+bit. When the frame unit reads a frame for an instruction and the frame's bit
+is clear, it gives phase 0 and detuning 0 with the stored frequency.
 
 Memories
 --------
