@@ -57,7 +57,9 @@ module fsc_top_tb;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
 
+  localparam logic [17:0] REG_STATUS = 18'h00004;
   localparam logic [17:0] REG_SHOT_CTRL = 18'h00100;
+  localparam logic [17:0] REG_SHOT_LENGTH = 18'h00104;
   localparam logic [17:0] REG_SHOT_CYCLES = 18'h00108;
   localparam logic [17:0] PARTITION_BASE = 18'h20000;
   localparam logic [17:0] OFFSET_FRAME = 18'h02000;
@@ -1386,6 +1388,36 @@ module fsc_top_tb;
     end
   endtask
 
+  // Read, and give the ctl_clk edge, counted as ctl_cycle counts it, at which the slave took the address
+  task automatic axi_read_timed(input logic [17:0] address, output logic [31:0] data, output logic [1:0] response,
+                                output int taken_edge);
+    axi_address_read(address);
+    taken_edge = ctl_cycle;
+    axi_take_read(data, response);
+    axi_accesses++;
+  endtask
+
+  // Offer a write so that the slave takes its address and data at the ctl_clk edge at clk edge edge_cycle, and give
+  // the edge at which it took them. The slave raises its ready only after it has seen the valid, so the write is
+  // offered lead ctl_clk cycles before the cycle that ends at that edge.
+  task automatic axi_write_at(input logic [17:0] address, input logic [31:0] data, input int edge_cycle,
+                              input int lead, output logic [1:0] response, output int taken_cycle);
+    bit saved_pace;
+    after_edge(edge_cycle - 2 * lead - 1);
+    @(negedge clk);
+    if (cycle != edge_cycle - 2 * lead - 1 || ctl_clk) begin
+      fail($sformatf("script offers a write for cycle %0d in cycle %0d, ctl_clk %b", edge_cycle, cycle, ctl_clk));
+    end
+    saved_pace = back_to_back;
+    back_to_back = 1'b1;
+    ctl_step_time = $realtime;
+    axi_address_write(address, data, 4'hF);
+    back_to_back = saved_pace;
+    taken_cycle = cycle;
+    axi_take_write(response);
+    axi_accesses++;
+  endtask
+
   // Resets, released at the clk falling edge that the phase selects
   task automatic release_edge();
     do begin
@@ -1494,6 +1526,26 @@ module fsc_top_tb;
       ctl_reset_high_cycle = ctl_cycle;
       $display("cycle %0d: ctl_rst_n released, ctl_clk %0s", cycle, ctl_clk ? "high" : "low");
     end
+  endtask
+
+  // Wait until just after clk edge edge_cycle, counted as cycle counts it
+  task automatic after_edge(input int edge_cycle);
+    while (cycle < edge_cycle) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // Release rst_n at once, with the bookkeeping of core_reset
+  task automatic core_release_now();
+    check_core_reset_width();
+    rst_n = 1'b1;
+    core_reset_asserted = 1'b0;
+    core_reset_released = 1'b1;
+    core_reset_bypassed = test_mode;
+    core_reset_high_cycle = cycle;
+    $display("cycle %0d: rst_n released %0.3f ns after it fell, ctl_clk %0s", cycle,
+             $realtime - core_reset_fall_time, ctl_clk ? "high" : "low");
   endtask
 
   // Shots
@@ -1777,6 +1829,233 @@ module fsc_top_tb;
       $display("cycle %0d: %0d reads of %h, bits %h %0s from read %0d, answered in cycle %0d (trigger in cycle %0d)",
                cycle, reads, address, mask, previous ? "set" : "clear", change_read, change_cycle, trigger_cycle);
     end
+  endtask
+
+  // Directed reset cases
+  // Release both resets as a case begins, and wait for STATUS to read 0
+  task automatic directed_start();
+    ctl_reset(1'b0, 0);
+    repeat (6) @(negedge clk);
+    core_reset(1'b0, 0, 0);
+    wait_status_clear();
+  endtask
+
+  task automatic wait_status_clear();
+    logic [31:0] data;
+    logic [1:0] response;
+    int taken;
+    int reads;
+    reads = 0;
+    do begin
+      axi_read_timed(REG_STATUS, data, response, taken);
+      reads++;
+      if (response !== OKAY) begin
+        fail($sformatf("STATUS read: response %0d, expected OKAY", response));
+      end
+    end while (data[0] !== 1'b0 && reads < 16);
+    if (data[0] !== 1'b0) begin
+      fail($sformatf("STATUS bit 0 still 1 after %0d reads, %0d cycles after rst_n rose", reads,
+                     cycle - core_reset_high_cycle));
+    end
+  endtask
+
+  // A core-domain write refused after a short core reset must have no effect
+  // rst_n is pulsed for 3 to 6 clk cycles from just after a clk edge at which ctl_clk rises (phase 0) or falls
+  // (phase 1), and a PROGRAM high-half write is taken at one of the first five ctl_clk edges after rst_n rises.
+  task automatic case_reset_write();
+    logic [17:0] low_address;
+    logic [17:0] high_address;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] response;
+    logic [1:0] low_response;
+    logic [1:0] high_response;
+    int lead;
+    int base;
+    int first_edge;
+    int planned;
+    int taken;
+    int read_taken;
+    low_address = PARTITION_BASE + 18'h00028;
+    high_address = low_address + 18'h4;
+    directed_start();
+    back_to_back = 1'b1;
+
+    // Measure how long the slave takes to accept an idle write
+    planned = cycle + 4;
+    axi_write_at(low_address, 32'h1111_1111, planned, 0, response, taken);
+    lead = (taken - planned) / 2;
+    $display("cycle %0d: the slave takes an idle write %0d ctl_clk edges after it is offered", cycle, lead + 1);
+    if (response !== OKAY) begin
+      fail($sformatf("write to %h: response %0d, expected OKAY", low_address, response));
+    end
+
+    $display("cycle %0d: PROGRAM word 5 of partition 0 written just after short rst_n pulses, rst_n falling as ctl_clk %0s",
+             cycle, phase == 0 ? "rises" : "falls");
+    for (int length = 3; length <= 6; length++) begin
+      for (int step = 0; step < 5; step++) begin
+        // Load the word, low half first
+        write_expect(low_address, 32'h1111_1111, 4'hF, OKAY);
+        write_expect(high_address, 32'h2222_2222, 4'hF, OKAY);
+
+        // Pulse rst_n for length cycles from just after edge base, and write the high half at the chosen ctl_clk
+        // edge after the release
+        core_reset(1'b1, 1000, phase == 0 ? 1 : 2);
+        base = cycle;
+        first_edge = base + length + 1 + (length + 1 + phase) % 2;
+        planned = first_edge + 2 * step;
+        fork
+          begin
+            after_edge(base + length);
+            core_release_now();
+          end
+          axi_write_at(high_address, 32'h3333_3333, planned, lead, response, taken);
+        join
+        if (taken != planned) begin
+          fail($sformatf("write to %h planned for the ctl_clk edge in cycle %0d was taken in cycle %0d", high_address,
+                         planned, taken));
+        end
+
+        // Read the word back once STATUS reads 0
+        wait_status_clear();
+        axi_read_timed(low_address, low, low_response, read_taken);
+        axi_read_timed(high_address, high, high_response, read_taken);
+        $display("cycle %0d: rst_n low %0d cycles, write of 33333333 taken in cycle %0d, at ctl_clk edge %0d after the release: %0s, word 5 reads %h_%h",
+                 cycle, length, taken, step + 1,
+                 response === OKAY ? "OKAY" : response === SLVERR ? "SLVERR" : "no response", high, low);
+        if (low_response !== OKAY || high_response !== OKAY) begin
+          fail($sformatf("reads of PROGRAM word 5 started after STATUS read 0: responses %0d and %0d, expected OKAY",
+                         low_response, high_response));
+        end else if (response === SLVERR && {high, low} !== 64'h2222_2222_1111_1111) begin
+          fail($sformatf("write refused with SLVERR took effect: word 5 reads %h_%h, expected 22222222_11111111 (rst_n low %0d cycles, write taken in cycle %0d)",
+                         high, low, length, taken));
+        end else if (response === OKAY && {high, low} !== 64'h3333_3333_0000_0000) begin
+          // The core reset clears the holding register, so the low half is written as 0
+          fail($sformatf("write answered OKAY: word 5 reads %h_%h, expected 33333333_00000000 (rst_n low %0d cycles, write taken in cycle %0d)",
+                         high, low, length, taken));
+        end else if (response !== OKAY && response !== SLVERR) begin
+          fail($sformatf("write to %h: response %b", high_address, response));
+        end
+      end
+    end
+    back_to_back = 1'b0;
+  endtask
+
+  // STATUS must read 1 while the core is in reset, also right after a control reset
+  // Both resets fall together. ctl_rst_n rises 8 cycles later and rst_n 5, 20 or 40 cycles after it, while STATUS
+  // is polled from the first access that the slave takes.
+  task automatic case_reset_status();
+    int delays [3];
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [23:0] length;
+    int taken;
+    int first_read;
+    int rise_ctl;
+    int reads;
+    int ones_until;
+    int zero_from;
+    bit done;
+    delays = '{5, 20, 40};
+    directed_start();
+    back_to_back = 1'b1;
+    length = 24'h00ABCD;
+    write_expect(REG_SHOT_LENGTH, 32'(length), 4'hF, OKAY);
+    foreach (delays[trial]) begin
+      $display("cycle %0d: both resets asserted together, ctl_rst_n released after 8 cycles and rst_n %0d cycles later",
+               cycle, delays[trial]);
+      fork
+        ctl_reset(1'b1, 1000);
+        core_reset(1'b1, 1000, 0);
+      join
+      repeat (8) @(negedge clk);
+      ctl_reset(1'b0, 0);
+      rise_ctl = -1;
+      first_read = -1;
+      ones_until = -1;
+      zero_from = -1;
+      reads = 0;
+      done = 1'b0;
+      fork
+        begin
+          repeat (delays[trial]) @(negedge clk);
+          core_reset(1'b0, 0, 0);
+          rise_ctl = ctl_cycle;
+        end
+        begin
+          // Poll from the first ctl_clk edge at which the slave takes accesses
+          while (!done && reads < 40) begin
+            axi_read_timed(REG_STATUS, data, response, taken);
+            reads++;
+            if (first_read < 0) begin
+              first_read = taken;
+              $display("cycle %0d: first access after ctl_rst_n, a STATUS read, taken at ctl_clk edge %0d", cycle,
+                       taken);
+            end
+            if (response !== OKAY) begin
+              fail($sformatf("STATUS read taken at ctl_clk edge %0d: response %0d, expected OKAY", taken, response));
+            end else if (data[0] === 1'b1) begin
+              ones_until = taken;
+              if (rise_ctl >= 0 && taken >= rise_ctl + 6) begin
+                fail($sformatf("STATUS bit 0 read 1 at ctl_clk edge %0d, but it must fall at edge %0d or %0d, the fourth or fifth after rst_n rose",
+                               taken, rise_ctl + 4, rise_ctl + 5));
+              end
+            end else begin
+              if (zero_from < 0) begin
+                zero_from = taken;
+              end
+              if (rise_ctl < 0 || taken <= rise_ctl) begin
+                fail($sformatf("STATUS bit 0 read 0 at ctl_clk edge %0d, but it must read 1 while rst_n is low", taken));
+              end else if (taken < rise_ctl + 4) begin
+                fail($sformatf("STATUS bit 0 read 0 at ctl_clk edge %0d, but it must read 1 until edge %0d, the fourth after rst_n rose",
+                               taken, rise_ctl + 4));
+              end
+
+              // An access started after STATUS reads 0 completes normally, and finds SHOT_LENGTH cleared
+              axi_read_timed(REG_SHOT_LENGTH, data, response, taken);
+              if (response !== OKAY) begin
+                fail($sformatf("SHOT_LENGTH read taken at ctl_clk edge %0d returned %0s, but an access started after STATUS reads 0 must complete normally",
+                               taken, response === SLVERR ? "SLVERR" : "no response"));
+              end else if (data !== 32'h0) begin
+                fail($sformatf("SHOT_LENGTH read after the core reset: %h, expected its reset value 0", data));
+              end
+              done = rise_ctl >= 0;
+            end
+          end
+          if (!done) begin
+            fail($sformatf("STATUS bit 0 did not fall within %0d reads after ctl_rst_n", reads));
+          end
+        end
+      join
+      $display("cycle %0d: %0d STATUS reads from ctl_clk edge %0d, %0s, %0s, rst_n released before edge %0d", cycle, reads,
+               first_read, ones_until < 0 ? "none read 1" : $sformatf("last 1 at edge %0d", ones_until),
+               zero_from < 0 ? "none read 0" : $sformatf("first 0 at edge %0d", zero_from), rise_ctl + 1);
+      if (zero_from >= 0 && ones_until > zero_from) begin
+        fail($sformatf("STATUS bit 0 read 0 at ctl_clk edge %0d and 1 again at edge %0d, but it falls once after rst_n rises",
+                       zero_from, ones_until));
+      end
+
+      // Write SHOT_LENGTH and read it back
+      length = length + 24'h000111;
+      write_expect(REG_SHOT_LENGTH, 32'(length), 4'hF, OKAY);
+      read_expect(REG_SHOT_LENGTH, 32'(length), 32'h00FF_FFFF, OKAY);
+      $display("cycle %0d: SHOT_LENGTH written and read back as %h", cycle, length);
+    end
+
+    // A control reset alone, with the core running, leaves the first access to complete normally
+    $display("cycle %0d: ctl_rst_n alone, with the core out of reset", cycle);
+    ctl_reset(1'b1, 1000);
+    repeat (8) @(negedge clk);
+    ctl_reset(1'b0, 0);
+    axi_read_timed(REG_SHOT_LENGTH, data, response, taken);
+    $display("cycle %0d: first access after ctl_rst_n, a SHOT_LENGTH read, taken at ctl_clk edge %0d: %0s, %h", cycle,
+             taken, response === OKAY ? "OKAY" : "SLVERR", data);
+    if (response !== OKAY || data[23:0] !== length) begin
+      fail($sformatf("first access after ctl_rst_n alone must complete normally: response %0d, SHOT_LENGTH %h, expected OKAY and %h",
+                     response, data, length));
+    end
+    read_expect(REG_STATUS, 32'h0, 32'h1, OKAY);
+    back_to_back = 1'b0;
   endtask
 
   // Script
@@ -2210,6 +2489,17 @@ module fsc_top_tb;
     end
     prefix = {cases, name};
     $display("fsc_top_tb: test %s, seed %0d, phase %0d, clk period %0.3f ns", name, seed, phase, period_ns);
+
+    // Play the cases written in the bench, which have no case files
+    if (name == "resetwrite" || name == "resetstatus") begin
+      init_case();
+      if (name == "resetwrite") begin
+        case_reset_write();
+      end else begin
+        case_reset_status();
+      end
+      return;
+    end
     if (!file_exists({prefix, "_script.hex"})) begin
       $display("BENCH FAIL: no case files for test %s", name);
       $finish;
