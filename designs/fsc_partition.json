@@ -51,8 +51,8 @@
       "+test=contention +seed=1",
       "+test=contention +seed=2",
       "+test=slots,slotwait,stallflag",
-      "+test=resets,domains,stallreset +phase=0",
-      "+test=resets,domains,stallreset +phase=1",
+      "+test=resets,domains,stallreset,resetwrite,resetstatus +phase=0",
+      "+test=resets,domains,stallreset,resetwrite,resetstatus +phase=1",
       "+test=axi,shotloads +phase=0",
       "+test=axi,resetphase +phase=1,0"
     ]
