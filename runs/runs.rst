@@ -58,6 +58,8 @@ top, gated                1d89b25  sign-off         +0.447   0.000    +0.086   0
 partition, second attempt 5fef260  sign-off         +0.008   0.000    +0.082   1 (c)     0     278,680      `power.rst`_
 partition, 0.08 ns repair 09d0828  sign-off         +0.137   0.000    +0.081   1 (c)     0     278,850      `power.rst`_
 top, second attempt       09d0828  sign-off         +0.381   0.000    +0.090   0         0     397,570      `power.rst`_
+partition, reset mend     1029489  sign-off         +0.137   0.000    +0.081   1 (c)     0     278,850      `core_reset_flag.rst`_
+top, reset mend           1029489  sign-off (d)     +0.336   0.000    +0.091   0         0     396,109      `core_reset_flag.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. (b) is the sixth pass's routed
@@ -77,7 +79,9 @@ is the route stage's global route before detailed routing, and its DRC column
 is the sign-off DRC count (the router left 3 shorts). Rows from the sign-off
 row on use the wire capacitance calibrated to extraction. (c) is the route
 stage's reroute of the repaired netlist, where the groute stage's global
-route had none; from 7f6c6bc on, such a route goes on to detailed routing. The first synthesis,
+route had none; from 7f6c6bc on, such a route goes on to detailed routing. In the reset mend's build the groute
+stage's global route also had an overflow of 1. (d) is a sign-off run that
+failed on one register output's capacitance, 300.1 fF against 300 fF. The first synthesis,
 which set ``TONE_SLOTS``, is recorded in `first_synthesis.rst`_.
 
 RTL freeze
@@ -85,7 +89,9 @@ RTL freeze
 
 The RTL was frozen at commit 740bfe8 until release 1.3, which folds ECO 1
 into it at 5b4b0e9 and gates registers for power, each change with its
-figure in `power.rst`_. At the freeze, both
+figure in `power.rst`_. The core reset's hand-over to the AXI slave was
+mended at 2c9f071, on two bench cases that failed before it
+(`core_reset_flag.rst`_). At the freeze, both
 levels' sign-off runs on it pass the bench, gate-level simulation of both
 netlists from three random starts and from all ones, equivalence, 100% line
 and branch coverage, and the mutant bars (partition at 7f5524e, top at
@@ -113,3 +119,4 @@ failing test. CI runs the coverage check from commit 27ed34a on.
 .. _spare_cells.rst: spare_cells.rst
 .. _eco1.rst: eco1.rst
 .. _power.rst: power.rst
+.. _core_reset_flag.rst: core_reset_flag.rst

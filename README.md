@@ -65,31 +65,48 @@ on the locked workload, from `make power-breakdown` on each run's sign-off
 outputs; spread and insertion delay are from `make clock-figures`, flat slack
 from `make flat-timing`.
 
-| Figure | Release 1.2 (ECO 1 layout) | Baseline (build of 19fd73f) | First attempt (partition 4b077e1, top 1d89b25) | Second attempt (build of 09d0828) | Target |
-|---|---|---|---|---|---|
-| Partition power | 8.73 mW | 8.815 mW | 3.257 mW | 2.889 mW | goal 5.4 mW (10% under 1.2: 7.85 mW) |
-| Top power, four partitions included | 45.31 mW | 45.348 mW | 18.572 mW | 15.782 mW | goal 28.7 mW (10% under 1.2: 40.78 mW) |
-| Partition clock class | 4.50 mW | 4.591 mW | 2.015 mW | 1.848 mW | recorded |
-| Top's own clock class | 5.03 mW | 4.694 mW | 3.872 mW | 2.932 mW | recorded |
-| Routed `clk` register arrival spread, slow corner | partition 0.420, top 0.505, flat 0.623 ns | partition 0.197, top 0.235, flat 0.289 ns | partition 0.217, **top 0.504, flat 0.786 ns (missed)** | partition 0.295, top 0.227, **flat 0.579 ns (missed)** | at most 0.40 ns a level, 0.50 ns flat |
-| Mean flat `clk` insertion delay, slow corner | 3.371 ns | 3.202 ns | 3.265 ns (+0.063 ns) | 3.255 ns (+0.053 ns) | at most 0.2 ns over the baseline's |
-| Port skew (sign-off) | partition 0.184, top 0.204 ns | partition 0.114, top 0.139 ns | partition 0.136, **top 0.334 ns (missed)** | partition 0.152, top 0.107 ns | at most 0.30 ns a level |
-| Clock slew at typical (sign-off) | 37.0 and 68.3 ps | 37.4 and 53.5 ps | 45.3 and 78.7 ps | 47.4 and 57.5 ps | at most 150 ps |
-| Hold buffers (`hold*` cells) | recorded | partition 165, top 61 | partition 93, **top 337 (missed)** | partition 120, **top 83 (missed)** | no more than the baseline's |
-| Setup and hold slack (sign-off) | partition +0.191 / +0.040, top +0.192 / +0.097 ns | partition +0.421 / +0.035, top +0.412 / +0.095 ns | partition +0.097 / +0.082, top +0.447 / +0.086 ns | partition +0.137 / +0.081, top +0.381 / +0.090 ns | at least +0.05 ns each |
-| Flat setup and hold slack, functional mode | +0.099 / +0.040 ns | +0.400 / +0.035 ns | +0.097 / **+0.014 ns (missed)**; the top clocks the partitions' registers up to 0.487 ns late at the slow corner | +0.137 / **+0.040 ns (missed)**, on the top's `gen_desc_o` output ports | at least +0.05 ns each |
-| Stricter antenna probe | partition 226.3 | partition: no gate flagged | partition: no gate flagged | partition: no gate flagged; top: 2 gates at 200.4 | at most 220 |
-| Stall flag in scan | no chain | in a chain; the partition's 4 chains of 501 to 502 flops shift (top not run) | in a chain; the partition's 4 chains (2,007 flops) and the top's 16 through the partitions (10,689 flops) shift | as in the first attempt | in a chain; every chain shifts |
-| Spares, share and reach | 2.42% / 2.36%, 178.5 / 169.0 um | not measured | not measured | 2.27% / 2.28%, 171.0 / 176.2 um | 1 to 3%, at most 200 um |
-| Partition utilization | 51.8% | 51.8% | 52.8% | 53.0% (floorplan check on the finished database) | 52 +/- 1.5% |
-| Global-route overflow before detailed routing | 0 | 0 at both levels | partition 0 at groute and **1 at the route stage's reroute (missed)**, top 0 | as in the first attempt (**missed**) | 0 |
-| Top cell area (sign-off) | 393,424 um2 | 394,287 um2 | **408,795 um2 (missed)** | **397,570 um2 (missed)** | no more than 1.2's |
-| Sign-off | SIGNOFF PASS | partition FAIL (electrical: a trunk station's fanout of 9; record), top FAIL (levels, record) | partition FAIL (record only), top FAIL (electrical: 4 slews into the partitions at the slow corner; levels, since the partition's run failed; record) | SIGNOFF PASS at both levels in the runs that wrote `runs/signoff.csv` (record not compared); no `--release` run | SIGNOFF PASS and `--release` |
+| Figure | Release 1.2 (ECO 1 layout) | Baseline (build of 19fd73f) | First attempt (partition 4b077e1, top 1d89b25) | Second attempt (build of 09d0828) | Reset mend (build of 1029489) | Target |
+|---|---|---|---|---|---|---|
+| Partition power | 8.73 mW | 8.815 mW | 3.257 mW | 2.889 mW | 2.889 mW | goal 5.4 mW (10% under 1.2: 7.85 mW) |
+| Top power, four partitions included | 45.31 mW | 45.348 mW | 18.572 mW | 15.782 mW | 15.900 mW | goal 28.7 mW (10% under 1.2: 40.78 mW) |
+| Partition clock class | 4.50 mW | 4.591 mW | 2.015 mW | 1.848 mW | 1.848 mW | recorded |
+| Top's own clock class | 5.03 mW | 4.694 mW | 3.872 mW | 2.932 mW | 3.044 mW | recorded |
+| Routed `clk` register arrival spread, slow corner | partition 0.420, top 0.505, flat 0.623 ns | partition 0.197, top 0.235, flat 0.289 ns | partition 0.217, **top 0.504, flat 0.786 ns (missed)** | partition 0.295, top 0.227, **flat 0.579 ns (missed)** | partition 0.295, top 0.237, **flat 0.622 ns (missed)** | at most 0.40 ns a level, 0.50 ns flat |
+| Mean flat `clk` insertion delay, slow corner | 3.371 ns | 3.202 ns | 3.265 ns (+0.063 ns) | 3.255 ns (+0.053 ns) | 3.242 ns (+0.040 ns) | at most 0.2 ns over the baseline's |
+| Port skew (sign-off) | partition 0.184, top 0.204 ns | partition 0.114, top 0.139 ns | partition 0.136, **top 0.334 ns (missed)** | partition 0.152, top 0.107 ns | partition 0.152, top 0.104 ns | at most 0.30 ns a level |
+| Clock slew at typical (sign-off) | 37.0 and 68.3 ps | 37.4 and 53.5 ps | 45.3 and 78.7 ps | 47.4 and 57.5 ps | 47.4 and 60.9 ps | at most 150 ps |
+| Hold buffers (`hold*` cells) | recorded | partition 165, top 61 | partition 93, **top 337 (missed)** | partition 120, **top 83 (missed)** | partition 120, **top 107 (missed)** | no more than the baseline's |
+| Setup and hold slack (sign-off) | partition +0.191 / +0.040, top +0.192 / +0.097 ns | partition +0.421 / +0.035, top +0.412 / +0.095 ns | partition +0.097 / +0.082, top +0.447 / +0.086 ns | partition +0.137 / +0.081, top +0.381 / +0.090 ns | partition +0.137 / +0.081, top +0.336 / +0.091 ns | at least +0.05 ns each |
+| Flat setup and hold slack, functional mode | +0.099 / +0.040 ns | +0.400 / +0.035 ns | +0.097 / **+0.014 ns (missed)**; the top clocks the partitions' registers up to 0.487 ns late at the slow corner | +0.137 / **+0.040 ns (missed)**, on the top's `gen_desc_o` output ports | +0.082 / **+0.039 ns (missed)** | at least +0.05 ns each |
+| Stricter antenna probe | partition 226.3 | partition: no gate flagged | partition: no gate flagged | partition: no gate flagged; top: 2 gates at 200.4 | no gate flagged at either level | at most 220 |
+| Stall flag in scan | no chain | in a chain; the partition's 4 chains of 501 to 502 flops shift (top not run) | in a chain; the partition's 4 chains (2,007 flops) and the top's 16 through the partitions (10,689 flops) shift | as in the first attempt | as in the first attempt | in a chain; every chain shifts |
+| Spares, share and reach | 2.42% / 2.36%, 178.5 / 169.0 um | not measured | not measured | 2.27% / 2.28%, 171.0 / 176.2 um | 2.27% / 2.34%, 171.0 / 172.1 um | 1 to 3%, at most 200 um |
+| Partition utilization | 51.8% | 51.8% | 52.8% | 53.0% (floorplan check on the finished database) | 53.0% (floorplan check on the finished database) | 52 +/- 1.5% |
+| Global-route overflow before detailed routing | 0 | 0 at both levels | partition 0 at groute and **1 at the route stage's reroute (missed)**, top 0 | as in the first attempt (**missed**) | partition **1 at both the groute and the route stage (missed)**, top 0 | 0 |
+| Top cell area (sign-off) | 393,424 um2 | 394,287 um2 | **408,795 um2 (missed)** | **397,570 um2 (missed)** | **396,109 um2 (missed)** | no more than 1.2's |
+| Sign-off | SIGNOFF PASS | partition FAIL (electrical: a trunk station's fanout of 9; record), top FAIL (levels, record) | partition FAIL (record only), top FAIL (electrical: 4 slews into the partitions at the slow corner; levels, since the partition's run failed; record) | SIGNOFF PASS at both levels in the runs that wrote `runs/signoff.csv` (record not compared); no `--release` run | partition SIGNOFF PASS; **top SIGNOFF FAIL** on one capacitance item (electrical); both with `--record` | SIGNOFF PASS and `--release` |
 
-`runs/signoff.csv` holds the figures of the second attempt's build of
-09d0828, written by the sign-off runs of that build with `--record`. A
-release run still has to rebuild both levels from a clean checkout and
-compare its figures with them.
+`runs/signoff.csv` holds the figures of the reset mend's build, written by
+its sign-off runs at 1029489 with `--record`, the top's failed run
+included. A release run still has to rebuild both levels from a clean
+checkout and compare its figures with them.
+
+## Core reset and the AXI slave
+
+A core-domain write that the AXI slave refused after a core reset of three
+cycles could still be carried out, and `STATUS` read 0 after a control
+reset while the core was still in reset. The loader now arms only once its
+own core-in-reset flag has fallen, and the flag's synchronizer on `ctl_clk`
+has no reset (doc/specification.rst, Clocks, resets and modes). Two bench
+cases, `resetwrite` and `resetstatus`, run in the reset runs at both levels.
+Both failed on the RTL before the mend (c5869d9) and pass after it
+(runs/core_reset_flag.rst). The mend changes the top's RTL alone. Both
+levels were built again from the kit in the project's build folder, with
+the layout inputs of 2c9f071, and signed off at 1029489. The partition came
+out with the second attempt's figures and passes sign-off. The top fails it
+on one item: the output of `u_crossbar.g_buffer[3].ready` carries 300.1 fF
+at the slow corner against its limit of 300 fF (open, below). The top's
+other figures are in the last column of the release 1.3 table above.
 
 ## Release 1.2: spare cells and ECO 1
 
@@ -227,9 +244,10 @@ configurations (runs/release.rst).
 
 Release 1.3 is not signed off. The figures of its attempts, in the table of
 release 1.3 above, come from builds of the main line in the project's own
-build folder (runs/power.rst); no release run of 1.3 has been made. The
-figures of this README come from the build of 09d0828, whose sign-off runs
-passed at both levels.
+build folder (runs/power.rst, runs/core_reset_flag.rst); no release run of
+1.3 has been made. The figures of this README come from the reset mend's
+build, with the layout inputs of 2c9f071, signed off at 1029489. Its
+partition passes sign-off, and its top fails one capacitance item.
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -256,24 +274,36 @@ shift in the second attempt), the power breakdown script with its self-test,
 the baseline's breakdown and the plan, the power goals of both levels, which
 the second attempt meets (2.889 mW against 5.4 mW, 15.782 mW against
 28.7 mW), and its spread, port skew, slew, setup and hold at each level.
+It also closes the core reset's hand-over to the AXI slave, with its two
+bench cases (runs/core_reset_flag.rst), and the interface document's stop
+rule with the shot port, register and AXI slave rules that it left open.
 
 Open:
 
+- The reset mend's top fails sign-off on one item at the slow corner in both
+  modes: the output of `u_crossbar.g_buffer[3].ready` carries 300.1 fF
+  against its limit of 300 fF. The closure rounds repair the top's loads to
+  95% of the limits on their own estimate, so the net read at least 5%
+  lighter there than in the extraction. A scripted ECO on the finished
+  database and a new sign-off run are still to come. Until then the reset
+  mend is not signed off at the top.
 - Release 1.3 has no release run, no hand-off and no `--release` verdict.
   Its integration notes and layout pictures still give release 1.2's
-  figures. `runs/signoff.csv` holds the second attempt's.
-- The second attempt misses five targets, each for the second time:
-  - flat spread 0.579 ns against 0.50 ns: the top balances each partition's
-    clock pin to the mean of its view's earliest and latest register
-    latency, and the partitions' latest registers arrive at 3.491 ns
-    against the top's latest at 3.140 ns;
-  - flat hold +0.040 ns against +0.05 ns, at the fast corner on the top's
-    `gen_desc_o` output ports, which the top's own sign-off reads at
-    +0.090 ns or more;
-  - the top's 83 hold buffers against the baseline's 61;
-  - the top's cell area, 397,570 um2 against release 1.2's 393,424 um2,
-    with 60 clock gates against 23 and their enables;
-  - the partition route stage's global-route overflow of 1 (below).
+  figures. `runs/signoff.csv` holds the reset mend's build.
+- The second attempt misses five targets, each for the second time, and
+  the reset mend's build misses them again (its figures first, the second
+  attempt's in parentheses):
+  - flat spread 0.622 ns (0.579 ns) against 0.50 ns: the top balances each
+    partition's clock pin to the mean of its view's earliest and latest
+    register latency, and the partitions' latest registers arrive at
+    3.493 ns against the top's latest at 3.108 ns;
+  - flat hold +0.039 ns (+0.040 ns) against +0.05 ns, at the fast corner on
+    the top's `gen_desc_o` output ports (`gen_desc_o[771]`), which the top's
+    own sign-off reads at +0.090 ns or more;
+  - the top's 107 hold buffers (83) against the baseline's 61;
+  - the top's cell area, 396,109 um2 (397,570 um2) against release 1.2's
+    393,424 um2, with 60 clock gates against 23 and their enables;
+  - the partition's global-route overflow of 1 (below).
 
   Each needs a third, different attempt, or a pending row with its best
   figure and what limits it, before the release. A trial that balanced the
@@ -288,7 +318,7 @@ Open:
   sign-off they arrive at 3.007 to 3.111 ns, inside the core clock's 2.913
   to 3.140 ns, and the hold repair covers the crossings.
 - At the top, five mutants survive the sign-off's draw on the second
-  attempt's RTL (28 of 30 and 17 of 20 caught, over the bars): a started
+  attempt's RTL (28 of 30 and 17 of 20 caught, over the bars), and the same five on the reset mend's: a started
   flag of partition 3's slot 7, a result flag's lost reset that the prover
   left undecided, each half of one port group's compare in two partitions,
   and a readout lane mutant that the lane gates now hide.
@@ -297,9 +327,9 @@ Open:
   the 32 result port gates' trees run on Metal4 and Metal5 with every clock
   net. The flow now lets such a route go on to
   detailed routing with its congested guides cleared
-  (`ROUTE_ALLOW_OVERFLOW`), and detailed routing ended clean; the groute
-  stage's route has no overflow. The target of no overflow is missed at that
-  stage.
+  (`ROUTE_ALLOW_OVERFLOW`), and detailed routing ended clean. In the reset
+  mend's build the groute stage's global route overflowed by 1 as well. The
+  target of no overflow is missed.
 - Release 1.2's partition hold of +0.040 ns (`signoff/pending` of 3c55540)
   came from the closure round's hold repair, which read
   `u_frame.u_frame_low.u_sram/A_DIN[26]` at +0.112 ns on a placement
