@@ -108,7 +108,8 @@ and 172.1 um, channels 39.84 um), scan shift at both levels (4 chains with
 2,007 flops, 16 with 10,689), ``make check-withdrawn``, ``make flat-timing``
 (which passes on no negative slack), ``make clock-figures``,
 ``make power-breakdown`` at both levels with its self-test,
-``make integration-figures``, ``make four-state`` and the stricter antenna
+``make integration-figures``, ``make trace-exceptions``, ``make latency``,
+``make four-state`` and the stricter antenna
 probe on both GDS files (no gate flagged at either level). The top's scan
 shift first failed on the flag's two synchronizer flops, which keep their
 value through reset now, until they were listed among the registers without
