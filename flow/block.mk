@@ -72,7 +72,7 @@ define openroad_stage
 	@start=$$(date +%s); \
 	timeout $(TIME_LIMIT) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(BLOCK)/$(or $(2),$(1)).tcl 2>&1 \
 	  | tee $(BLOCK_BUILD_DIR)/$(1)/$(1).log \
-	  | awk '/^(flow|floorplan|pdn|place|scan|eco):|ERROR|Error/ { print; fflush() }'; \
+	  | awk '/^(flow|floorplan|pdn|place|scan|eco|finish):|ERROR|Error/ { print; fflush() }'; \
 	echo "== $(BLOCK) $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -227,3 +227,11 @@ $(PICTURE): $(PLACE_DB) $(CURDIR)/scripts/write_def.tcl $(CURDIR)/scripts/layout
 	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BLOCK_LEFS)" -rd size=1000
 	mv $@.new $@
 include flow/route.mk
+
+# The top's finish stage also sources the spare ECO procedures, which the
+# finish stage's own list leaves out, so they are stamped on their own
+ifeq ($(BLOCK),fsc_top)
+$(BLOCK_BUILD_DIR)/finish/spare_eco.sha256: FORCE
+	@$(CURDIR)/scripts/content_stamp.sh $@ $(FLOW_DIR)/lib/spare_eco.tcl
+$(FINISH_DB): $(BLOCK_BUILD_DIR)/finish/spare_eco.sha256
+endif

@@ -557,3 +557,154 @@ proc spare_eco_finish {stage_dir} {
   flow_check_constraints
   flow_report_timing $stage
 }
+
+# Load limits of the standard cells' outputs, as cell/pin and pF
+# The Liberty gives some output pins a max_capacitance of their own and
+# leaves the rest to the library's default_max_capacitance.
+proc spare_eco_load_limits {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {default_max_capacitance\s*:\s*([\d.]+)} $text -> default]} {
+    error "eco: $liberty has no default_max_capacitance"
+  }
+  set limits [dict create default $default]
+  set cell ""
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    } elseif {[regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> limit]} {
+      if {$cell eq "" || $pin eq ""} {
+        error "eco: max_capacitance outside a pin in $liberty: $line"
+      }
+      dict set limits $cell/$pin $limit
+    }
+  }
+  return $limits
+}
+
+# Slow-corner load of a net, in pF, the upper end of its range
+proc spare_eco_net_load {net} {
+  utl::redirectStringBegin
+  report_net -corner slow -digits 5 [get_full_name $net]
+  set report [utl::redirectStringEnd]
+  if {![regexp {Total capacitance: (?:[\d.]+-)?([\d.]+)} $report -> load]} {
+    error "eco: no total capacitance in the net report of [get_full_name $net]"
+  }
+  return $load
+}
+
+# Standard-cell outputs whose slow-corner load is above a share of their
+# limit, as pin name, load and limit
+# The timer lists every output over the share of the lowest limit, and each
+# is then held to the share of its own. Outputs of macros and blocks have no
+# limit in the list and are only counted.
+proc spare_eco_heavy_outputs {share limits} {
+  set floor [tcl::mathfunc::min {*}[dict values $limits]]
+  set_max_capacitance [expr {$share * $floor}] [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators -digits 5
+  set report [utl::redirectStringEnd]
+  # Give the pins their Liberty limits back
+  set_max_capacitance 1000 [current_design]
+  set heavy {}
+  set unlisted {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set key $master/[get_property $pin lib_pin_name]
+    if {![string match sg13g2_* $master]} {
+      lappend unlisted $name
+      continue
+    }
+    set limit [expr {[dict exists $limits $key] ? [dict get $limits $key] : [dict get $limits default]}]
+    set load [spare_eco_net_load [get_nets -of_objects $pin]]
+    if {$load > $share * $limit} {
+      lappend heavy $name $load $limit
+    }
+  }
+  if {[llength $unlisted] > 0} {
+    puts "eco: [llength $unlisted] outputs of macros and blocks over [expr {$share * $floor}] pF, not judged here,\
+      such as [lrange $unlisted 0 2]"
+  }
+  return $heavy
+}
+
+proc spare_eco_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Give the far loads of each output near its load limit to a spare buffer
+# The nearest cluster with a free sg13g2_buf_4 lends it. The buffer takes
+# every load, ports included, that lies farther from the driver than the
+# buffer's input does, and the nearer loads stay on the driver. An antenna
+# diode goes with the loads at its distance. Returns the number of outputs
+# split.
+proc spare_eco_split_heavy_loads {share liberty} {
+  set block [ord::get_db_block]
+  set heavy [spare_eco_heavy_outputs $share [spare_eco_load_limits $liberty]]
+  set split 0
+  foreach {name load limit} $heavy {
+    set driver [sta::sta_to_db_pin [get_pins $name]]
+    set net [$driver getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco: $name drives a clock net at [format %.4f $load] of $limit pF, left to the tree's repair"
+      continue
+    }
+    lassign [spare_eco_pin_centre $driver] x y
+    set cluster [spare_eco_cluster $x $y {sg13g2_buf_4 1}]
+    foreach {owner inst} [spare_eco_free sg13g2_buf_4] {
+      if {$owner eq $cluster} {
+        break
+      }
+    }
+    lassign [spare_eco_pin_centre [$inst findITerm A]] bx by
+    set reach [expr {abs($bx - $x) + abs($by - $y)}]
+    set far_pins {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lassign [spare_eco_pin_centre $iterm] lx ly
+        if {abs($lx - $x) + abs($ly - $y) > $reach} {
+          lappend far_pins $iterm
+        }
+      }
+    }
+    set far_ports {}
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) > $reach} {
+        lappend far_ports $bterm
+      }
+    }
+    if {[llength $far_pins] + [llength $far_ports] == 0} {
+      puts "eco: $name is at [format %.4f $load] of $limit pF, with no load beyond the nearest spare buffer [$inst getName]"
+      continue
+    }
+    set micron [$block getDbUnitsPerMicron]
+    puts [format "eco: %s at %.4f of %s pF gives %d loads to the spare buffer %.1f um away" \
+      $name $load $limit [expr {[llength $far_pins] + [llength $far_ports]}] [expr {double($reach) / $micron}]]
+    set buffer [spare_eco_take $cluster sg13g2_buf_4]
+    set far_net [spare_eco_new_net spare_load_net_[incr split]]
+    spare_eco_connect $buffer A $net
+    spare_eco_connect $buffer X $far_net
+    foreach iterm $far_pins {
+      spare_eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $far_net
+    }
+    foreach bterm $far_ports {
+      $bterm disconnect
+      $bterm connect $far_net
+      puts "eco: port [$bterm getName] to [$far_net getName]"
+    }
+    $buffer setDoNotTouch 1
+  }
+  return $split
+}
