@@ -64,53 +64,81 @@ Layout
 
 The mend changes the top alone. Both levels were built again from the kit
 in the project's build folder, the partition from an unchanged RTL, and
-signed off.
-
-The sign-off runs wrote ``runs/signoff.csv`` (``--record``). Before is the
-second attempt's build of 09d0828, after is this build (the layout inputs of
-2c9f071, signed off at 1029489).
-
-================================== ======================= =======================
-Figure                             09d0828                 This build
-================================== ======================= =======================
-Partition sign-off                 PASS, 29 checks         PASS, 29 checks
-Partition setup / hold             +0.137 / +0.081 ns      +0.137 / +0.081 ns
-Partition power                    2.889 mW                2.889 mW
-Top sign-off                       PASS, 30 checks         **FAIL**: 29 passed,
-                                                           electrical failed
-Top setup / hold                   +0.381 / +0.090 ns      +0.336 / +0.091 ns
-Top power                          15.782 mW               15.900 mW
-Top cell area                      397,570 um2             396,109 um2
-Top hold buffers                   83                      107
-Top register spread, slow corner   0.227 ns                0.237 ns
-Top port skew                      0.107 ns                0.104 ns
-Flat setup / hold                  +0.137 / +0.040 ns      +0.082 / +0.039 ns
-Flat spread, slow corner           0.579 ns                0.622 ns
-Mean flat insertion delay          3.255 ns                3.242 ns
-Stricter antenna probe, top        2 gates at 200.4        no gate flagged
-================================== ======================= =======================
-
-The partition's layout came out with the same figures as in 09d0828, since
-its RTL and flow are unchanged. The top fails one electrical item at the slow
-corner in both modes::
+signed off with ``--record``, which wrote ``runs/signoff.csv``. The
+partition came out with the same figures as the second attempt's build of
+09d0828, since its RTL and flow are unchanged, and passed. The top failed
+one electrical item at the slow corner in both modes::
 
   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_crossbar.g_buffer[3].ready$_DFF_PN0_/Q 300.1 fF (at most 300)
 
-The closure rounds repair the top's loads to 95% of the cells' limits on
-their own estimate, so this net read at least 5% lighter there than in the
-sign-off's extraction. It was not mended in this build. A scripted ECO that
-sizes up or buffers the register on the finished database, followed by a new
-sign-off run, is the next step.
+The register ends scan chain 12. Its output drives its own
+``ready_previous`` register and partition 3's ``desc_ready_i`` within
+120 um, and the chain's output buffer ``wire3231`` at the end of a 930 um
+wire, which is 281 fF of the 300 fF. The second ECO round had repaired loads
+on its estimate before it routed every net again, and the round's own
+extraction reads the routed net exactly as the sign-off's does
+(0.2999 to 0.3001 pF).
 
-Also run on this build and passed: the floorplan and spare checks of both
-finished databases (partition 53.0%, spares 2.27% and 171.0 um; top 2.34%
-and 172.1 um, channels 39.84 um), scan shift at both levels (4 chains with
-2,007 flops, 16 with 10,689), ``make check-withdrawn``, ``make flat-timing``
-(which passes on no negative slack), ``make clock-figures``,
-``make power-breakdown`` at both levels with its self-test,
+The top's finish stage now mends such a net in metal alone before the fill
+(``flow/fsc_top/finish.tcl``, ``flow/lib/spare_eco.tcl``). On the last
+round's extraction, each standard-cell output above 98% of its Liberty load
+limit gives every load farther away than the nearest free spare
+``sg13g2_buf_4`` to that buffer, and only the touched nets are routed::
+
+  eco: u_crossbar.g_buffer[3].ready$_DFF_PN0_/Q at 0.3001 of 0.3 pF gives 4 loads to the spare buffer 71.3 um away
+  eco: using spare_dense_2_buf_4_0
+  eco: 24144 nets held as they are, 5 nets to route
+  eco: detailed route left 0 violations, 0 touched nets without wires
+  eco: 0 nets break an antenna rule after the route (antenna.rpt)
+  finish: 0 standard-cell outputs over their load limit on the final extraction:
+
+The buffer took the output buffer, its antenna diode, ``desc_ready_i`` and
+the diode beside it, so the register drives ``ready_previous`` and the
+buffer. The stage took 175 s. ``runs/fsc_top_reset_mend_spares.png`` shows
+the top with its 41 spare clusters, the one in use in magenta. The top then
+passed sign-off (``signoff run signoff/fsc_top.toml --record`` at 19ccf1f,
+30 checks).
+
+================================== ================= ================= =================
+Figure                             09d0828           2c9f071 build     With the split
+================================== ================= ================= =================
+Partition sign-off                 PASS, 29 checks   PASS, 29 checks   (unchanged)
+Partition setup / hold             +0.137 / +0.081   +0.137 / +0.081   (unchanged)
+Partition power                    2.889 mW          2.889 mW          (unchanged)
+Top sign-off                       PASS, 30 checks   **FAIL**,         PASS, 30 checks
+                                                     electrical
+Top setup / hold                   +0.381 / +0.090   +0.336 / +0.091   +0.336 / +0.094
+Top power                          15.782 mW         15.900 mW         15.898 mW
+Top cell area                      397,570 um2       396,109 um2       396,109 um2
+Top hold buffers                   83                107               107
+Top register spread, slow corner   0.227 ns          0.237 ns          0.237 ns
+Top port skew                      0.107 ns          0.104 ns          0.104 ns
+Top clock slew, typical corner     57.5 ps           60.9 ps           61.6 ps
+Flat setup / hold                  +0.137 / +0.040   +0.082 / +0.039   +0.085 / +0.040
+Flat spread, slow corner           0.579 ns          0.622 ns          0.614 ns
+Mean flat insertion delay          3.255 ns          3.242 ns          3.239 ns
+Stricter antenna probe, top        2 gates at 200.4  no gate flagged   no gate flagged
+================================== ================= ================= =================
+
+Slack is in ns. The spare cell's area was already counted, so the top's
+cell area is unchanged. The route of the touched nets moved the worst clock
+slew, at ``u_crossbar.g_buffer[3].second_line[1]``, by 0.7 ps.
+
+Also run on the final layout and passed: the floorplan and spare checks of
+both levels (partition 53.0%, spares 2.27% and 171.0 um; top 2.34% and
+172.1 um, one spare in use, channels 39.84 um), scan shift at both levels
+(4 chains with 2,007 flops, 16 with 10,689), ``make check-withdrawn``,
+``make flat-timing`` (which passes on no negative slack), ``make
+clock-figures``, ``make power-breakdown`` at both levels with its self-test,
 ``make integration-figures``, ``make trace-exceptions``, ``make latency``,
-``make four-state`` and the stricter antenna
-probe on both GDS files (no gate flagged at either level). The top's scan
-shift first failed on the flag's two synchronizer flops, which keep their
-value through reset now, until they were listed among the registers without
-reset.
+``make four-state`` and the stricter antenna probe on both GDS files (no gate
+flagged at either level). The partition's checks and ``make four-state``
+ran on the 2c9f071 build, whose partition and top RTL the split does not
+change. The top's scan shift first failed on the flag's two synchronizer
+flops, which keep their value through reset now, until they were listed
+among the registers without reset.
+
+Still missed, as in the second attempt: flat hold (+0.040 ns against
++0.05 ns, on ``gen_desc_o[771]``), flat spread (0.614 ns against 0.50 ns),
+the top's hold buffers and cell area, and the partition's global-route
+overflow of 1. Each stands in ``signoff/pending`` with its cause.

@@ -60,6 +60,7 @@ partition, 0.08 ns repair 09d0828  sign-off         +0.137   0.000    +0.081   1
 top, second attempt       09d0828  sign-off         +0.381   0.000    +0.090   0         0     397,570      `power.rst`_
 partition, reset mend     1029489  sign-off         +0.137   0.000    +0.081   1 (c)     0     278,850      `core_reset_flag.rst`_
 top, reset mend           1029489  sign-off (d)     +0.336   0.000    +0.091   0         0     396,109      `core_reset_flag.rst`_
+top, reset mend, split    19ccf1f  sign-off         +0.336   0.000    +0.094   0         0     396,109      `core_reset_flag.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. (b) is the sixth pass's routed
@@ -81,7 +82,9 @@ row on use the wire capacitance calibrated to extraction. (c) is the route
 stage's reroute of the repaired netlist, where the groute stage's global
 route had none; from 7f6c6bc on, such a route goes on to detailed routing. In the reset mend's build the groute
 stage's global route also had an overflow of 1. (d) is a sign-off run that
-failed on one register output's capacitance, 300.1 fF against 300 fF. The first synthesis,
+failed on one register output's capacitance, 300.1 fF against 300 fF. The
+split row is the same layout after the finish stage gave that output's far
+loads to a spare buffer, in metal alone. The first synthesis,
 which set ``TONE_SLOTS``, is recorded in `first_synthesis.rst`_.
 
 RTL freeze

@@ -20,11 +20,11 @@ fsc_top,core_area_um2,7.43142e+06
 fsc_top,die_area_um2,7.54846e+06
 fsc_top,excepted_endpoints,5342
 fsc_top,exceptions,12
-fsc_top,hold_slack_ns,0.090695
+fsc_top,hold_slack_ns,0.094101
 fsc_top,max_delays_ns,64.999
 fsc_top,period_ns,8.333
-fsc_top,power_mw,15.8999
-fsc_top,setup_slack_ns,0.335754
+fsc_top,power_mw,15.8977
+fsc_top,setup_slack_ns,0.335726
 fsc_top,synth_cells,18772
 fsc_top,timed_endpoints,22722
-fsc_top,wire_length_um,3.96293e+06
+fsc_top,wire_length_um,3.96309e+06

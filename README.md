@@ -46,7 +46,9 @@ configurations have left the main line with the fold: release 1.2's layouts,
 base and ECO 1, are rebuilt from 3c55540, as 1.0 and 1.1 are from theirs.
 The metal-only ECO library stays for the next change: the spare cells and
 their checks, `flow/lib/spare_eco.tcl`, the mask comparison and the pin
-comparison, each with its self-test.
+comparison, each with its self-test. The top's finish stage also uses the
+library, to give the far loads of an output near its load limit to a spare
+buffer.
 
 ## Release 1.3 (in progress): power recovery
 
@@ -65,31 +67,32 @@ on the locked workload, from `make power-breakdown` on each run's sign-off
 outputs; spread and insertion delay are from `make clock-figures`, flat slack
 from `make flat-timing`.
 
-| Figure | Release 1.2 (ECO 1 layout) | Baseline (build of 19fd73f) | First attempt (partition 4b077e1, top 1d89b25) | Second attempt (build of 09d0828) | Reset mend (build of 1029489) | Target |
+| Figure | Release 1.2 (ECO 1 layout) | Baseline (build of 19fd73f) | First attempt (partition 4b077e1, top 1d89b25) | Second attempt (build of 09d0828) | Reset mend (build of 19ccf1f) | Target |
 |---|---|---|---|---|---|---|
 | Partition power | 8.73 mW | 8.815 mW | 3.257 mW | 2.889 mW | 2.889 mW | goal 5.4 mW (10% under 1.2: 7.85 mW) |
-| Top power, four partitions included | 45.31 mW | 45.348 mW | 18.572 mW | 15.782 mW | 15.900 mW | goal 28.7 mW (10% under 1.2: 40.78 mW) |
+| Top power, four partitions included | 45.31 mW | 45.348 mW | 18.572 mW | 15.782 mW | 15.898 mW | goal 28.7 mW (10% under 1.2: 40.78 mW) |
 | Partition clock class | 4.50 mW | 4.591 mW | 2.015 mW | 1.848 mW | 1.848 mW | recorded |
-| Top's own clock class | 5.03 mW | 4.694 mW | 3.872 mW | 2.932 mW | 3.044 mW | recorded |
-| Routed `clk` register arrival spread, slow corner | partition 0.420, top 0.505, flat 0.623 ns | partition 0.197, top 0.235, flat 0.289 ns | partition 0.217, **top 0.504, flat 0.786 ns (missed)** | partition 0.295, top 0.227, **flat 0.579 ns (missed)** | partition 0.295, top 0.237, **flat 0.622 ns (missed)** | at most 0.40 ns a level, 0.50 ns flat |
-| Mean flat `clk` insertion delay, slow corner | 3.371 ns | 3.202 ns | 3.265 ns (+0.063 ns) | 3.255 ns (+0.053 ns) | 3.242 ns (+0.040 ns) | at most 0.2 ns over the baseline's |
+| Top's own clock class | 5.03 mW | 4.694 mW | 3.872 mW | 2.932 mW | 3.042 mW | recorded |
+| Routed `clk` register arrival spread, slow corner | partition 0.420, top 0.505, flat 0.623 ns | partition 0.197, top 0.235, flat 0.289 ns | partition 0.217, **top 0.504, flat 0.786 ns (missed)** | partition 0.295, top 0.227, **flat 0.579 ns (missed)** | partition 0.295, top 0.237, **flat 0.614 ns (missed)** | at most 0.40 ns a level, 0.50 ns flat |
+| Mean flat `clk` insertion delay, slow corner | 3.371 ns | 3.202 ns | 3.265 ns (+0.063 ns) | 3.255 ns (+0.053 ns) | 3.239 ns (+0.037 ns) | at most 0.2 ns over the baseline's |
 | Port skew (sign-off) | partition 0.184, top 0.204 ns | partition 0.114, top 0.139 ns | partition 0.136, **top 0.334 ns (missed)** | partition 0.152, top 0.107 ns | partition 0.152, top 0.104 ns | at most 0.30 ns a level |
-| Clock slew at typical (sign-off) | 37.0 and 68.3 ps | 37.4 and 53.5 ps | 45.3 and 78.7 ps | 47.4 and 57.5 ps | 47.4 and 60.9 ps | at most 150 ps |
+| Clock slew at typical (sign-off) | 37.0 and 68.3 ps | 37.4 and 53.5 ps | 45.3 and 78.7 ps | 47.4 and 57.5 ps | 47.4 and 61.6 ps | at most 150 ps |
 | Hold buffers (`hold*` cells) | recorded | partition 165, top 61 | partition 93, **top 337 (missed)** | partition 120, **top 83 (missed)** | partition 120, **top 107 (missed)** | no more than the baseline's |
-| Setup and hold slack (sign-off) | partition +0.191 / +0.040, top +0.192 / +0.097 ns | partition +0.421 / +0.035, top +0.412 / +0.095 ns | partition +0.097 / +0.082, top +0.447 / +0.086 ns | partition +0.137 / +0.081, top +0.381 / +0.090 ns | partition +0.137 / +0.081, top +0.336 / +0.091 ns | at least +0.05 ns each |
-| Flat setup and hold slack, functional mode | +0.099 / +0.040 ns | +0.400 / +0.035 ns | +0.097 / **+0.014 ns (missed)**; the top clocks the partitions' registers up to 0.487 ns late at the slow corner | +0.137 / **+0.040 ns (missed)**, on the top's `gen_desc_o` output ports | +0.082 / **+0.039 ns (missed)** | at least +0.05 ns each |
+| Setup and hold slack (sign-off) | partition +0.191 / +0.040, top +0.192 / +0.097 ns | partition +0.421 / +0.035, top +0.412 / +0.095 ns | partition +0.097 / +0.082, top +0.447 / +0.086 ns | partition +0.137 / +0.081, top +0.381 / +0.090 ns | partition +0.137 / +0.081, top +0.336 / +0.094 ns | at least +0.05 ns each |
+| Flat setup and hold slack, functional mode | +0.099 / +0.040 ns | +0.400 / +0.035 ns | +0.097 / **+0.014 ns (missed)**; the top clocks the partitions' registers up to 0.487 ns late at the slow corner | +0.137 / **+0.040 ns (missed)**, on the top's `gen_desc_o` output ports | +0.085 / **+0.040 ns (missed)** | at least +0.05 ns each |
 | Stricter antenna probe | partition 226.3 | partition: no gate flagged | partition: no gate flagged | partition: no gate flagged; top: 2 gates at 200.4 | no gate flagged at either level | at most 220 |
 | Stall flag in scan | no chain | in a chain; the partition's 4 chains of 501 to 502 flops shift (top not run) | in a chain; the partition's 4 chains (2,007 flops) and the top's 16 through the partitions (10,689 flops) shift | as in the first attempt | as in the first attempt | in a chain; every chain shifts |
 | Spares, share and reach | 2.42% / 2.36%, 178.5 / 169.0 um | not measured | not measured | 2.27% / 2.28%, 171.0 / 176.2 um | 2.27% / 2.34%, 171.0 / 172.1 um | 1 to 3%, at most 200 um |
 | Partition utilization | 51.8% | 51.8% | 52.8% | 53.0% (floorplan check on the finished database) | 53.0% (floorplan check on the finished database) | 52 +/- 1.5% |
 | Global-route overflow before detailed routing | 0 | 0 at both levels | partition 0 at groute and **1 at the route stage's reroute (missed)**, top 0 | as in the first attempt (**missed**) | partition **1 at both the groute and the route stage (missed)**, top 0 | 0 |
 | Top cell area (sign-off) | 393,424 um2 | 394,287 um2 | **408,795 um2 (missed)** | **397,570 um2 (missed)** | **396,109 um2 (missed)** | no more than 1.2's |
-| Sign-off | SIGNOFF PASS | partition FAIL (electrical: a trunk station's fanout of 9; record), top FAIL (levels, record) | partition FAIL (record only), top FAIL (electrical: 4 slews into the partitions at the slow corner; levels, since the partition's run failed; record) | SIGNOFF PASS at both levels in the runs that wrote `runs/signoff.csv` (record not compared); no `--release` run | partition SIGNOFF PASS; **top SIGNOFF FAIL** on one capacitance item (electrical); both with `--record` | SIGNOFF PASS and `--release` |
+| Sign-off | SIGNOFF PASS | partition FAIL (electrical: a trunk station's fanout of 9; record), top FAIL (levels, record) | partition FAIL (record only), top FAIL (electrical: 4 slews into the partitions at the slow corner; levels, since the partition's run failed; record) | SIGNOFF PASS at both levels in the runs that wrote `runs/signoff.csv` (record not compared); no `--release` run | SIGNOFF PASS at both levels, with `--record`; no `--release` run | SIGNOFF PASS and `--release` |
 
 `runs/signoff.csv` holds the figures of the reset mend's build, written by
-its sign-off runs at 1029489 with `--record`, the top's failed run
-included. A release run still has to rebuild both levels from a clean
-checkout and compare its figures with them.
+its sign-off runs with `--record`, the partition's at 1029489 and the top's
+at 19ccf1f. The misses in bold stand in `signoff/pending` with their causes.
+A release run still has to rebuild both levels from a clean checkout and
+compare its figures with them.
 
 ## Core reset and the AXI slave
 
@@ -102,11 +105,13 @@ cases, `resetwrite` and `resetstatus`, run in the reset runs at both levels.
 Both failed on the RTL before the mend (c5869d9) and pass after it
 (runs/core_reset_flag.rst). The mend changes the top's RTL alone. Both
 levels were built again from the kit in the project's build folder, with
-the layout inputs of 2c9f071, and signed off at 1029489. The partition came
-out with the second attempt's figures and passes sign-off. The top fails it
-on one item: the output of `u_crossbar.g_buffer[3].ready` carries 300.1 fF
-at the slow corner against its limit of 300 fF (open, below). The top's
-other figures are in the last column of the release 1.3 table above.
+the layout inputs of 2c9f071. The partition came out with the second
+attempt's figures and passes sign-off. The top first failed it on one item,
+the output of `u_crossbar.g_buffer[3].ready` at 300.1 fF against its limit
+of 300 fF at the slow corner. The top's finish stage now gives the far loads
+of any output above 98% of its load limit to a spare buffer, in metal alone,
+and the top then passed sign-off at 19ccf1f. The top's figures are in the
+last column of the release 1.3 table above.
 
 ## Release 1.2: spare cells and ECO 1
 
@@ -246,8 +251,9 @@ Release 1.3 is not signed off. The figures of its attempts, in the table of
 release 1.3 above, come from builds of the main line in the project's own
 build folder (runs/power.rst, runs/core_reset_flag.rst); no release run of
 1.3 has been made. The figures of this README come from the reset mend's
-build, with the layout inputs of 2c9f071, signed off at 1029489. Its
-partition passes sign-off, and its top fails one capacitance item.
+build at 19ccf1f, whose partition was signed off at 1029489 and its top at
+19ccf1f. Both levels pass sign-off, and five targets of release 1.3 are
+still missed (`signoff/pending`).
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -275,43 +281,41 @@ the baseline's breakdown and the plan, the power goals of both levels, which
 the second attempt meets (2.889 mW against 5.4 mW, 15.782 mW against
 28.7 mW), and its spread, port skew, slew, setup and hold at each level.
 It also closes the core reset's hand-over to the AXI slave, with its two
-bench cases (runs/core_reset_flag.rst), and the interface document's stop
-rule with the shot port, register and AXI slave rules that it left open.
+bench cases and its layout, signed off at both levels with the top's loads
+mended by a spare buffer (runs/core_reset_flag.rst), and the interface
+document's stop rule with the shot port, register and AXI slave rules that
+it left open.
 
 Open:
 
-- The reset mend's top fails sign-off on one item at the slow corner in both
-  modes: the output of `u_crossbar.g_buffer[3].ready` carries 300.1 fF
-  against its limit of 300 fF. The closure rounds repair the top's loads to
-  95% of the limits on their own estimate, so the net read at least 5%
-  lighter there than in the extraction. A scripted ECO on the finished
-  database and a new sign-off run are still to come. Until then the reset
-  mend is not signed off at the top.
 - Release 1.3 has no release run, no hand-off and no `--release` verdict.
-  Its integration notes and layout pictures still give release 1.2's
-  figures. `runs/signoff.csv` holds the reset mend's build.
+  Its integration notes and the pictures in this README still give release
+  1.2's figures; `runs/fsc_top_reset_mend_spares.png` shows the reset mend's
+  top. `runs/signoff.csv` holds the reset mend's build.
 - The second attempt misses five targets, each for the second time, and
   the reset mend's build misses them again (its figures first, the second
-  attempt's in parentheses):
-  - flat spread 0.622 ns (0.579 ns) against 0.50 ns: the top balances each
+  attempt's in parentheses). Each stands in `signoff/pending` with its
+  figure and cause:
+  - flat spread 0.614 ns (0.579 ns) against 0.50 ns: the top balances each
     partition's clock pin to the mean of its view's earliest and latest
     register latency, and the partitions' latest registers arrive at
-    3.493 ns against the top's latest at 3.108 ns;
-  - flat hold +0.039 ns (+0.040 ns) against +0.05 ns, at the fast corner on
+    3.485 ns against the top's latest at 3.108 ns;
+  - flat hold +0.040 ns (+0.040 ns) against +0.05 ns, at the fast corner on
     the top's `gen_desc_o` output ports (`gen_desc_o[771]`), which the top's
-    own sign-off reads at +0.090 ns or more;
-  - the top's 107 hold buffers (83) against the baseline's 61;
+    own sign-off reads at +0.094 ns or more;
+  - the top's 107 hold buffers (83) against the baseline's 61, 40 of them
+    between an input port and its input buffer and 23 on the partitions'
+    result pins;
   - the top's cell area, 396,109 um2 (397,570 um2) against release 1.2's
     393,424 um2, with 60 clock gates against 23 and their enables;
   - the partition's global-route overflow of 1 (below).
 
-  Each needs a third, different attempt, or a pending row with its best
-  figure and what limits it, before the release. A trial that balanced the
-  partitions' pins to their views' latest clock latency delayed the top's
-  other branches to match (mean insertion 3.186 to 3.684 ns at the clock
-  stage, over the 0.2 ns allowed) and was stopped (runs/power.rst): the flat
-  spread is bound by the trunk's latency to the partitions' pins and the
-  partition's own insertion delay.
+  A trial that balanced the partitions' pins to their views' latest clock
+  latency delayed the top's other branches to match (mean insertion 3.186
+  to 3.684 ns at the clock stage, over the 0.2 ns allowed) and was stopped
+  (runs/power.rst): the flat spread is bound by the trunk's latency to the
+  partitions' pins and the partition's own insertion delay. No third
+  attempt has been made at any of the five.
 - At global route, the control clock's registers came 0.26 ns after the core
   clock's in the last trial, since its 1,100 um root net routes slower than
   estimated; stations on that net did not help and were taken out. At
