@@ -175,7 +175,7 @@ ci-signoff:
 ci-flow: check-withdrawn-selftest place-partition check-floorplan-placed check-floorplan-selftest \
          check-spares-selftest synth-top check-withdrawn early-partition early-top \
          four-state four-state-selftest scan-shift-partition scan-shift-selftest handoff-selftest \
-         compare-masks-selftest compare-pins-selftest
+         compare-masks-selftest compare-pins-selftest check-tm2-space-selftest
 
 # Project checks that the sign-off command does not make
 include checks.mk

@@ -372,6 +372,35 @@ antenna-probe:
 	scripts/antenna_probe.sh build/fsc_top/finish/fsc_top.gds fsc_top $(ANTENNA_PROBE_DIR)/top \
 	  | tee $(ANTENNA_PROBE_DIR)/top.txt
 
+# TopMetal2 space beside wide lines in the top's GDS
+# The sign-off command does not judge the kit's recommended rule TM2.bR, and
+# the kit's deck misses it between two wide lines, so this check measures the
+# rule as written. Only the top draws TopMetal2; the partition has none.
+TM2_SPACE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TM2_SPACE = timeout 1800 $(TM2_SPACE_PYTHON) scripts/check_tm2_wide_space.py
+TM2_SPACE_DIR := $(CHECKS_DIR)/tm2_space
+TM2_SPACE_GDS ?= build/fsc_top/finish/fsc_top.gds
+.PHONY: check-tm2-space check-tm2-space-selftest
+check-tm2-space:
+	@mkdir -p $(TM2_SPACE_DIR)
+	$(TM2_SPACE) --gds $(TM2_SPACE_GDS) --top fsc_top --report $(TM2_SPACE_DIR)/fsc_top.txt
+
+# Planted pairs must give their markers, and a missing file, a missing top
+# cell and a layout without TopMetal2 must fail
+check-tm2-space-selftest:
+	@rm -rf $(TM2_SPACE_DIR)/selftest && mkdir -p $(TM2_SPACE_DIR)/selftest
+	$(TM2_SPACE) --selftest $(TM2_SPACE_DIR)/selftest
+	@echo "check-tm2-space-selftest: expecting a failure on a missing file"
+	! $(TM2_SPACE) --gds $(TM2_SPACE_DIR)/selftest/missing.gds --top pair | tee $(TM2_SPACE_DIR)/selftest/missing.log
+	grep -q 'FAIL no GDS at' $(TM2_SPACE_DIR)/selftest/missing.log
+	@echo "check-tm2-space-selftest: expecting a failure on a missing top cell"
+	! $(TM2_SPACE) --gds $(TM2_SPACE_DIR)/selftest/wide_pair_5um.gds --top fsc_top | tee $(TM2_SPACE_DIR)/selftest/top.log
+	grep -q 'has no cell fsc_top' $(TM2_SPACE_DIR)/selftest/top.log
+	@echo "check-tm2-space-selftest: expecting a failure on a layout without TopMetal2"
+	! $(TM2_SPACE) --gds $(COMPARE_MASKS_CELLS) --top sg13g2_inv_1 | tee $(TM2_SPACE_DIR)/selftest/bare.log
+	grep -q -E 'has no TopMetal2 (layer|shape)' $(TM2_SPACE_DIR)/selftest/bare.log
+	@echo "check-tm2-space-selftest: PASS"
+
 # Integration figures settings
 # One STA session for each mode and corner, so that no two corners mix
 INTEGRATION_FIGURES_DIR ?= build/integration

@@ -8,7 +8,7 @@ RELEASE_PARTITION_OUT ?= build/signoff_partition/full
 RELEASE_TOP_OUT ?= build/signoff_top/full
 RELEASE_SIGNOFF := timeout 14400 signoff run
 RELEASE_STEPS := kit partition-gds partition-views top-gds signoff-partition signoff-top \
-  check-withdrawn check-floorplan check-floorplan-top scan-shift-partition scan-shift-top \
+  check-withdrawn check-tm2-space check-floorplan check-floorplan-top scan-shift-partition scan-shift-top \
   four-state flat-timing clock-figures power-partition power-top power-selftest trace-exceptions \
   integration-figures latency handoff
 RELEASE_PARTITION_DB ?= build/fsc_partition/finish/fsc_partition.odb
@@ -54,6 +54,7 @@ signoff:
 	  $(call release_signoff,signoff/fsc_partition.toml,$(RELEASE_PARTITION_OUT)))
 	$(call release_step,signoff-top,top-gds,$(call release_signoff,signoff/fsc_top.toml,$(RELEASE_TOP_OUT)))
 	$(call release_step,check-withdrawn,top-gds,$(MAKE) check-withdrawn)
+	$(call release_step,check-tm2-space,top-gds,$(MAKE) check-tm2-space)
 	$(call release_step,check-floorplan,partition-gds,$(MAKE) check-floorplan)
 	$(call release_step,check-floorplan-top,top-gds,$(MAKE) check-floorplan-top)
 	$(call release_step,scan-shift-partition,partition-gds,\

@@ -53,7 +53,11 @@ export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 
 # Power grid
 # TopMetal2 supply straps, one VDD and one VSS in each pitch
+# Beside a TopMetal2 line wider than 5.0 um, over a parallel run of more than
+# 50.0 um, the kit's rules ask for 5.0 um of space (TM2.bR), so the straps of a
+# pair stand that far apart.
 export SUPPLY_STRAP_WIDTH = 10.0
+export SUPPLY_STRAP_SPACING = 5.0
 export SUPPLY_STRAP_PITCH = 50.0
 
 # Routing

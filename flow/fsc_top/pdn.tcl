@@ -34,7 +34,7 @@ puts [format "pdn: TopMetal1 pairs every 120 um from %.2f um, one at the channel
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 120.0 -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width [flow_env SUPPLY_STRAP_WIDTH] -spacing 4.0 \
+add_pdn_stripe -grid core -layer TopMetal2 -width [flow_env SUPPLY_STRAP_WIDTH] -spacing [flow_env SUPPLY_STRAP_SPACING] \
   -pitch [flow_env SUPPLY_STRAP_PITCH] -offset 10.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
