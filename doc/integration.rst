@@ -241,20 +241,24 @@ Power
 The block's supply pins are 58 VDD and 58 VSS straps on TopMetal2, 10 um wide
 at a 50 um pitch, running east to west over the whole width of the die, from
 x = 0 to 2,586.72 um. The VSS straps are centred at y = 21.34 + 50\ *k* um and
-the VDD straps at y = 35.34 + 50\ *k* um, for *k* = 0 to 57. Below them, pairs
-of 2.2 um TopMetal1 straps every 120 um carry the supplies down to the Metal1
-rails of the strip, and one pair runs the length of the channel in its middle.
+the VDD straps at y = 36.34 + 50\ *k* um, for *k* = 0 to 57, so that the two
+straps of a pair stand 5.0 um apart, as the kit's recommended rule TM2.bR
+asks beside a line wider than 5.0 um over a run of more than 50.0 um. Below
+them, pairs of 2.2 um TopMetal1 straps every 120 um carry the supplies down to
+the Metal1 rails of the strip, and one pair runs the length of the channel in
+its middle.
 Where the TopMetal2 straps cross a partition they join its TopMetal1 supply
 pins (21 per net), and each partition carries a grid of its own on Metal1,
 Metal5 and TopMetal1. These figures are read from the top's finished
 database and the partition's sign-off run.
 
 TopMetal2 is the kit's top layer, so you join the straps at the die's west
-and east edges with straps of your grid on the same pitch and offsets. Each
-strap is a pin that reaches both edges, and the LEF gives it a 2 um long pin
-shape at each end besides the full strap. The LEF still obstructs TopMetal2
-over the whole outline, so connect to the pin shapes at the edges and do not
-route over the block.
+and east edges with straps of your grid on the same pitch and offsets, and
+keep your VDD and VSS straps 5.0 um apart or more wherever they run side by
+side for over 50 um. Each strap is a pin that reaches both edges, and the LEF
+gives it a 2 um long pin shape at each end besides the full strap. The LEF
+still obstructs TopMetal2 over the whole outline, so connect to the pin
+shapes at the edges and do not route over the block.
 
 The static drop limit of 3% (36 mV) per rail is shared as 1.5% in the
 partitions and 1.5% at the top, because the drops of the two levels add.
