@@ -4,6 +4,7 @@
 #   -rd platform=DIR -rd lefs="FILE ..." [-rd size=PIXELS]
 # or as: $PYTHON_EXE scripts/layout_picture.py --gds FILE --image PNG
 #   [--size PIXELS] [--small PNG] [--small-size PIXELS] [--lyp FILE] [--marks FILE]
+#   [--window LEFT BOTTOM RIGHT TOP] [--layers NAME ...]
 
 import argparse
 import os
@@ -68,7 +69,13 @@ def draw_gds(arguments):
     parser.add_argument("--lyp", default=os.path.join(os.environ.get("PDK_ROOT", ""),
                                                       "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
     parser.add_argument("--marks")
+    # A part of the layout in um, and the layers to show, for a close-up
+    parser.add_argument("--window", type=float, nargs=4)
+    parser.add_argument("--layers", nargs="+", default=GDS_LAYERS)
     options = parser.parse_args(arguments)
+    unknown = [name for name in options.layers if name not in GDS_LAYERS]
+    if unknown:
+        fail(f"no such layer to show: {' '.join(unknown)}")
     for path in (options.gds, options.lyp):
         if not os.path.isfile(path):
             fail(f"cannot read {path}")
@@ -126,13 +133,13 @@ def draw_gds(arguments):
     layer = view.begin_layers()
     while not layer.at_end():
         properties = layer.current().dup()
-        properties.visible = properties.name in GDS_LAYERS
+        properties.visible = properties.name in options.layers
         if properties.visible:
             properties.valid = True
             shown.add(properties.name)
         view.set_layer_properties(layer, properties)
         layer.next()
-    absent = [name for name in GDS_LAYERS if name not in shown]
+    absent = [name for name in options.layers if name not in shown]
     if absent:
         fail(f"{options.lyp} has no {' '.join(absent)}")
     view.set_config("background-color", "#ffffff")
@@ -191,7 +198,12 @@ def draw_gds(arguments):
         print(f"layout_picture: marked {len(marks)} spare clusters at least {side:.0f} um wide, "
               f"{used_count} with cells in use in magenta, the rest in blue")
 
-    # Write the large picture and the small one
+    # Write the large picture and the small one, of the window if one is given
+    if options.window:
+        window = pya.DBox(*options.window)
+        if window.empty() or not box.contains(window.p1) or not box.contains(window.p2):
+            fail(f"the window {options.window} is empty or lies outside {top.name}")
+        box = window
     view.zoom_box(box)
     save_picture(view, box, options.image, options.size)
     if options.small:

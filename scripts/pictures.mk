@@ -16,7 +16,7 @@ PICTURE_SPARES_TOP_DB ?= build/fsc_top/finish/fsc_top.odb
 PICTURE_SPARES_TOP_GDS ?= $(PICTURE_TOP_GDS)
 PICTURE_SPARES_CLUSTERS = timeout 600 openroad -no_init -no_splash -exit $(PICTURE_SPARES_SCRIPT)
 
-.PHONY: pictures-gds pictures-spares
+.PHONY: pictures-gds pictures-spares pictures-straps
 
 pictures-gds: $(PICTURE_DIR)/fsc_top_gds.png $(PICTURE_DIR)/fsc_top_gds_small.png \
   $(PICTURE_DIR)/fsc_partition_gds.png $(PICTURE_DIR)/fsc_partition_gds_small.png
@@ -31,6 +31,16 @@ $(PICTURE_DIR)/fsc_partition_gds.png $(PICTURE_DIR)/fsc_partition_gds_small.png 
 	@mkdir -p $(PICTURE_DIR)
 	$(PICTURE_DRAW) --gds $(PICTURE_PARTITION_GDS) --image $(PICTURE_DIR)/fsc_partition_gds.png \
 	  --small $(PICTURE_DIR)/fsc_partition_gds_small.png
+
+# The top's TopMetal1 and TopMetal2 supply straps at the die's south-west
+# corner, 160 x 120 um, where each VDD and VSS pair of TopMetal2 straps
+# shows its 5.0 um space
+pictures-straps: $(PICTURE_DIR)/fsc_top_straps.png
+
+$(PICTURE_DIR)/fsc_top_straps.png: $(PICTURE_TOP_GDS) $(PICTURE_SCRIPT)
+	@mkdir -p $(PICTURE_DIR)
+	timeout 600 $(PICTURE_PYTHON) $(PICTURE_SCRIPT) --size 800 --gds $(PICTURE_TOP_GDS) --image $@ \
+	  --window 0 0 160 120 --layers TopMetal1.drawing TopMetal2.drawing
 
 # Spare clusters of each level, marked over its GDS
 # The databases carry their own libraries, so no LEF is read.
