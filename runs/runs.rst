@@ -61,6 +61,7 @@ top, second attempt       09d0828  sign-off         +0.381   0.000    +0.090   0
 partition, reset mend     1029489  sign-off         +0.137   0.000    +0.081   1 (c)     0     278,850      `core_reset_flag.rst`_
 top, reset mend           1029489  sign-off (d)     +0.336   0.000    +0.091   0         0     396,109      `core_reset_flag.rst`_
 top, reset mend, split    19ccf1f  sign-off         +0.336   0.000    +0.094   0         0     396,109      `core_reset_flag.rst`_
+top, straps 5.0 um apart  5cb97ff  sign-off         +0.378   0.000    +0.080   0         0     395,929      `top_strap_spacing.rst`_
 ========================= ======== ================ ======== ======== ======== ========= ===== ============ ============================
 
 Hold is not repaired before the clock tree. (b) is the sixth pass's routed
@@ -84,7 +85,9 @@ route had none; from 7f6c6bc on, such a route goes on to detailed routing. In th
 stage's global route also had an overflow of 1. (d) is a sign-off run that
 failed on one register output's capacitance, 300.1 fF against 300 fF. The
 split row is the same layout after the finish stage gave that output's far
-loads to a spare buffer, in metal alone. The first synthesis,
+loads to a spare buffer, in metal alone. The straps row is the top built
+again with its TopMetal2 supply straps 5.0 um apart in each pair, signed off
+at bd28aa3. The first synthesis,
 which set ``TONE_SLOTS``, is recorded in `first_synthesis.rst`_.
 
 RTL freeze
@@ -123,3 +126,4 @@ failing test. CI runs the coverage check from commit 27ed34a on.
 .. _eco1.rst: eco1.rst
 .. _power.rst: power.rst
 .. _core_reset_flag.rst: core_reset_flag.rst
+.. _top_strap_spacing.rst: top_strap_spacing.rst

@@ -67,32 +67,33 @@ on the locked workload, from `make power-breakdown` on each run's sign-off
 outputs; spread and insertion delay are from `make clock-figures`, flat slack
 from `make flat-timing`.
 
-| Figure | Release 1.2 (ECO 1 layout) | Baseline (build of 19fd73f) | First attempt (partition 4b077e1, top 1d89b25) | Second attempt (build of 09d0828) | Reset mend (build of 19ccf1f) | Target |
-|---|---|---|---|---|---|---|
-| Partition power | 8.73 mW | 8.815 mW | 3.257 mW | 2.889 mW | 2.889 mW | goal 5.4 mW (10% under 1.2: 7.85 mW) |
-| Top power, four partitions included | 45.31 mW | 45.348 mW | 18.572 mW | 15.782 mW | 15.898 mW | goal 28.7 mW (10% under 1.2: 40.78 mW) |
-| Partition clock class | 4.50 mW | 4.591 mW | 2.015 mW | 1.848 mW | 1.848 mW | recorded |
-| Top's own clock class | 5.03 mW | 4.694 mW | 3.872 mW | 2.932 mW | 3.042 mW | recorded |
-| Routed `clk` register arrival spread, slow corner | partition 0.420, top 0.505, flat 0.623 ns | partition 0.197, top 0.235, flat 0.289 ns | partition 0.217, **top 0.504, flat 0.786 ns (missed)** | partition 0.295, top 0.227, **flat 0.579 ns (missed)** | partition 0.295, top 0.237, **flat 0.614 ns (missed)** | at most 0.40 ns a level, 0.50 ns flat |
-| Mean flat `clk` insertion delay, slow corner | 3.371 ns | 3.202 ns | 3.265 ns (+0.063 ns) | 3.255 ns (+0.053 ns) | 3.239 ns (+0.037 ns) | at most 0.2 ns over the baseline's |
-| Port skew (sign-off) | partition 0.184, top 0.204 ns | partition 0.114, top 0.139 ns | partition 0.136, **top 0.334 ns (missed)** | partition 0.152, top 0.107 ns | partition 0.152, top 0.104 ns | at most 0.30 ns a level |
-| Clock slew at typical (sign-off) | 37.0 and 68.3 ps | 37.4 and 53.5 ps | 45.3 and 78.7 ps | 47.4 and 57.5 ps | 47.4 and 61.6 ps | at most 150 ps |
-| Hold buffers (`hold*` cells) | recorded | partition 165, top 61 | partition 93, **top 337 (missed)** | partition 120, **top 83 (missed)** | partition 120, **top 107 (missed)** | no more than the baseline's |
-| Setup and hold slack (sign-off) | partition +0.191 / +0.040, top +0.192 / +0.097 ns | partition +0.421 / +0.035, top +0.412 / +0.095 ns | partition +0.097 / +0.082, top +0.447 / +0.086 ns | partition +0.137 / +0.081, top +0.381 / +0.090 ns | partition +0.137 / +0.081, top +0.336 / +0.094 ns | at least +0.05 ns each |
-| Flat setup and hold slack, functional mode | +0.099 / +0.040 ns | +0.400 / +0.035 ns | +0.097 / **+0.014 ns (missed)**; the top clocks the partitions' registers up to 0.487 ns late at the slow corner | +0.137 / **+0.040 ns (missed)**, on the top's `gen_desc_o` output ports | +0.085 / **+0.040 ns (missed)** | at least +0.05 ns each |
-| Stricter antenna probe | partition 226.3 | partition: no gate flagged | partition: no gate flagged | partition: no gate flagged; top: 2 gates at 200.4 | no gate flagged at either level | at most 220 |
-| Stall flag in scan | no chain | in a chain; the partition's 4 chains of 501 to 502 flops shift (top not run) | in a chain; the partition's 4 chains (2,007 flops) and the top's 16 through the partitions (10,689 flops) shift | as in the first attempt | as in the first attempt | in a chain; every chain shifts |
-| Spares, share and reach | 2.42% / 2.36%, 178.5 / 169.0 um | not measured | not measured | 2.27% / 2.28%, 171.0 / 176.2 um | 2.27% / 2.34%, 171.0 / 172.1 um | 1 to 3%, at most 200 um |
-| Partition utilization | 51.8% | 51.8% | 52.8% | 53.0% (floorplan check on the finished database) | 53.0% (floorplan check on the finished database) | 52 +/- 1.5% |
-| Global-route overflow before detailed routing | 0 | 0 at both levels | partition 0 at groute and **1 at the route stage's reroute (missed)**, top 0 | as in the first attempt (**missed**) | partition **1 at both the groute and the route stage (missed)**, top 0 | 0 |
-| Top cell area (sign-off) | 393,424 um2 | 394,287 um2 | **408,795 um2 (missed)** | **397,570 um2 (missed)** | **396,109 um2 (missed)** | no more than 1.2's |
-| Sign-off | SIGNOFF PASS | partition FAIL (electrical: a trunk station's fanout of 9; record), top FAIL (levels, record) | partition FAIL (record only), top FAIL (electrical: 4 slews into the partitions at the slow corner; levels, since the partition's run failed; record) | SIGNOFF PASS at both levels in the runs that wrote `runs/signoff.csv` (record not compared); no `--release` run | SIGNOFF PASS at both levels, with `--record`; no `--release` run | SIGNOFF PASS and `--release` |
+| Figure | Release 1.2 (ECO 1 layout) | Baseline (build of 19fd73f) | First attempt (partition 4b077e1, top 1d89b25) | Second attempt (build of 09d0828) | Reset mend (build of 19ccf1f) | Straps 5.0 um apart (build of 5cb97ff) | Target |
+|---|---|---|---|---|---|---|---|
+| Partition power | 8.73 mW | 8.815 mW | 3.257 mW | 2.889 mW | 2.889 mW | 2.889 mW | goal 5.4 mW (10% under 1.2: 7.85 mW) |
+| Top power, four partitions included | 45.31 mW | 45.348 mW | 18.572 mW | 15.782 mW | 15.898 mW | 15.901 mW | goal 28.7 mW (10% under 1.2: 40.78 mW) |
+| Partition clock class | 4.50 mW | 4.591 mW | 2.015 mW | 1.848 mW | 1.848 mW | 1.848 mW | recorded |
+| Top's own clock class | 5.03 mW | 4.694 mW | 3.872 mW | 2.932 mW | 3.042 mW | 3.046 mW | recorded |
+| Routed `clk` register arrival spread, slow corner | partition 0.420, top 0.505, flat 0.623 ns | partition 0.197, top 0.235, flat 0.289 ns | partition 0.217, **top 0.504, flat 0.786 ns (missed)** | partition 0.295, top 0.227, **flat 0.579 ns (missed)** | partition 0.295, top 0.237, **flat 0.614 ns (missed)** | partition 0.295, top 0.226, **flat 0.615 ns (missed)** | at most 0.40 ns a level, 0.50 ns flat |
+| Mean flat `clk` insertion delay, slow corner | 3.371 ns | 3.202 ns | 3.265 ns (+0.063 ns) | 3.255 ns (+0.053 ns) | 3.239 ns (+0.037 ns) | 3.243 ns (+0.041 ns) | at most 0.2 ns over the baseline's |
+| Port skew (sign-off) | partition 0.184, top 0.204 ns | partition 0.114, top 0.139 ns | partition 0.136, **top 0.334 ns (missed)** | partition 0.152, top 0.107 ns | partition 0.152, top 0.104 ns | partition 0.152, top 0.097 ns | at most 0.30 ns a level |
+| Clock slew at typical (sign-off) | 37.0 and 68.3 ps | 37.4 and 53.5 ps | 45.3 and 78.7 ps | 47.4 and 57.5 ps | 47.4 and 61.6 ps | 47.4 and 59.2 ps | at most 150 ps |
+| Hold buffers (`hold*` cells) | recorded | partition 165, top 61 | partition 93, **top 337 (missed)** | partition 120, **top 83 (missed)** | partition 120, **top 107 (missed)** | partition 121, **top 99 (missed)** | no more than the baseline's |
+| Setup and hold slack (sign-off) | partition +0.191 / +0.040, top +0.192 / +0.097 ns | partition +0.421 / +0.035, top +0.412 / +0.095 ns | partition +0.097 / +0.082, top +0.447 / +0.086 ns | partition +0.137 / +0.081, top +0.381 / +0.090 ns | partition +0.137 / +0.081, top +0.336 / +0.094 ns | partition +0.137 / +0.081, top +0.378 / +0.080 ns | at least +0.05 ns each |
+| Flat setup and hold slack, functional mode | +0.099 / +0.040 ns | +0.400 / +0.035 ns | +0.097 / **+0.014 ns (missed)**; the top clocks the partitions' registers up to 0.487 ns late at the slow corner | +0.137 / **+0.040 ns (missed)**, on the top's `gen_desc_o` output ports | +0.085 / **+0.040 ns (missed)** | +0.127 / **+0.044 ns (missed)** | at least +0.05 ns each |
+| Stricter antenna probe | partition 226.3 | partition: no gate flagged | partition: no gate flagged | partition: no gate flagged; top: 2 gates at 200.4 | no gate flagged at either level | top: no gate flagged; partition not run again | at most 220 |
+| Stall flag in scan | no chain | in a chain; the partition's 4 chains of 501 to 502 flops shift (top not run) | in a chain; the partition's 4 chains (2,007 flops) and the top's 16 through the partitions (10,689 flops) shift | as in the first attempt | as in the first attempt | in a chain; the top's 16 chains (10,689 flops) shift; partition not run again | in a chain; every chain shifts |
+| Spares, share and reach | 2.42% / 2.36%, 178.5 / 169.0 um | not measured | not measured | 2.27% / 2.28%, 171.0 / 176.2 um | 2.27% / 2.34%, 171.0 / 172.1 um | top 2.35%, 172.1 um; partition not run again | 1 to 3%, at most 200 um |
+| Partition utilization | 51.8% | 51.8% | 52.8% | 53.0% (floorplan check on the finished database) | 53.0% (floorplan check on the finished database) | not run again; the partition's layout inputs are unchanged | 52 +/- 1.5% |
+| Global-route overflow before detailed routing | 0 | 0 at both levels | partition 0 at groute and **1 at the route stage's reroute (missed)**, top 0 | as in the first attempt (**missed**) | partition **1 at both the groute and the route stage (missed)**, top 0 | partition **1 at both the groute and the route stage (missed)**, top 0 | 0 |
+| Top cell area (sign-off) | 393,424 um2 | 394,287 um2 | **408,795 um2 (missed)** | **397,570 um2 (missed)** | **396,109 um2 (missed)** | **395,929 um2 (missed)** | no more than 1.2's |
+| Sign-off | SIGNOFF PASS | partition FAIL (electrical: a trunk station's fanout of 9; record), top FAIL (levels, record) | partition FAIL (record only), top FAIL (electrical: 4 slews into the partitions at the slow corner; levels, since the partition's run failed; record) | SIGNOFF PASS at both levels in the runs that wrote `runs/signoff.csv` (record not compared); no `--release` run | SIGNOFF PASS at both levels, with `--record`; no `--release` run | SIGNOFF PASS at both levels, the top with `--record` at bd28aa3; no `--release` run | SIGNOFF PASS and `--release` |
 
-`runs/signoff.csv` holds the figures of the reset mend's build, written by
-its sign-off runs with `--record`, the partition's at 1029489 and the top's
-at 19ccf1f. The misses in bold stand in `signoff/pending` with their causes.
-A release run still has to rebuild both levels from a clean checkout and
-compare its figures with them.
+`runs/signoff.csv` holds the partition's figures from its sign-off at
+1029489 and the top's from the build of 5cb97ff, signed off at bd28aa3, each
+written by a sign-off run with `--record`. The rebuilt partition's sign-off
+gave the same figures. The misses in bold stand in `signoff/pending` with
+their causes. A release run still has to rebuild both levels from a clean
+checkout and compare its figures with them.
 
 ## Core reset and the AXI slave
 
@@ -111,7 +112,24 @@ the output of `u_crossbar.g_buffer[3].ready` at 300.1 fF against its limit
 of 300 fF at the slow corner. The top's finish stage now gives the far loads
 of any output above 98% of its load limit to a spare buffer, in metal alone,
 and the top then passed sign-off at 19ccf1f. The top's figures are in the
-last column of the release 1.3 table above.
+reset mend's column of the release 1.3 table above.
+
+## TopMetal2 strap space
+
+The top's VDD and VSS supply straps on TopMetal2, 10 um wide, stood 4.0 um
+apart in each of the 58 pairs, over the whole width of the die. The kit's
+recommended rule TM2.bR asks for 5.0 um beside a line wider than 5.0 um over
+a run of more than 50.0 um. The sign-off command does not judge this rule,
+and the kit's DRC deck misses it between two wide lines. The pairs now stand
+5.0 um apart (`SUPPLY_STRAP_SPACING` in `flow/fsc_top/config.mk`): the VDD
+straps moved 1 um north, to y = 36.34 + 50k um, and the VSS straps stayed
+(doc/integration.rst, Power). `make check-tm2-space` measures the rule as
+written on the top's GDS, and `make check-tm2-space-selftest`, in `make ci`,
+plants pairs and bad inputs. On the power grid stage of the top, streamed to
+GDS, the check gave 58 markers at the old spacing and none at the new. Both
+levels were built again at 5cb97ff; the final top passes the check and
+sign-off (runs/top_strap_spacing.rst, with `runs/fsc_top_straps.png`). Its
+figures are in the last column of the release 1.3 table.
 
 ## Release 1.2: spare cells and ECO 1
 
@@ -250,10 +268,10 @@ configurations (runs/release.rst).
 Release 1.3 is not signed off. The figures of its attempts, in the table of
 release 1.3 above, come from builds of the main line in the project's own
 build folder (runs/power.rst, runs/core_reset_flag.rst); no release run of
-1.3 has been made. The figures of this README come from the reset mend's
-build at 19ccf1f, whose partition was signed off at 1029489 and its top at
-19ccf1f. Both levels pass sign-off, and five targets of release 1.3 are
-still missed (`signoff/pending`).
+1.3 has been made. The figures of this README come from the build of
+5cb97ff, whose partition was signed off with the same figures as at 1029489
+and whose top was signed off at bd28aa3. Both levels pass sign-off, and five
+targets of release 1.3 are still missed (`signoff/pending`).
 
 Closed: the specification and interface, the reference model, the RTL of both
 levels with `TONE_SLOTS` at 12, including the second plan review's findings
@@ -282,31 +300,35 @@ the second attempt meets (2.889 mW against 5.4 mW, 15.782 mW against
 28.7 mW), and its spread, port skew, slew, setup and hold at each level.
 It also closes the core reset's hand-over to the AXI slave, with its two
 bench cases and its layout, signed off at both levels with the top's loads
-mended by a spare buffer (runs/core_reset_flag.rst), and the interface
+mended by a spare buffer (runs/core_reset_flag.rst), the interface
 document's stop rule with the shot port, register and AXI slave rules that
-it left open.
+it left open, and the TopMetal2 strap space of the kit's rule TM2.bR, with
+its own check (runs/top_strap_spacing.rst).
 
 Open:
 
 - Release 1.3 has no release run, no hand-off and no `--release` verdict.
   Its integration notes and the pictures in this README still give release
-  1.2's figures; `runs/fsc_top_reset_mend_spares.png` shows the reset mend's
-  top. `runs/signoff.csv` holds the reset mend's build.
+  1.2's figures, apart from the supply straps' places in the notes;
+  `runs/fsc_top_reset_mend_spares.png` shows the reset mend's top and
+  `runs/fsc_top_straps.png` a corner of the build of 5cb97ff.
+  `runs/signoff.csv` holds the partition's sign-off at 1029489 and the
+  top's at bd28aa3.
 - The second attempt misses five targets, each for the second time, and
-  the reset mend's build misses them again (its figures first, the second
-  attempt's in parentheses). Each stands in `signoff/pending` with its
-  figure and cause:
-  - flat spread 0.614 ns (0.579 ns) against 0.50 ns: the top balances each
+  the reset mend's build and the build of 5cb97ff miss them again (the
+  latest figures first, the reset mend's in parentheses). Each stands in
+  `signoff/pending` with its figure and cause:
+  - flat spread 0.615 ns (0.614 ns) against 0.50 ns: the top balances each
     partition's clock pin to the mean of its view's earliest and latest
     register latency, and the partitions' latest registers arrive at
-    3.485 ns against the top's latest at 3.108 ns;
-  - flat hold +0.040 ns (+0.040 ns) against +0.05 ns, at the fast corner on
+    3.493 ns against the top's latest at 3.104 ns;
+  - flat hold +0.044 ns (+0.040 ns) against +0.05 ns, at the fast corner on
     the top's `gen_desc_o` output ports (`gen_desc_o[771]`), which the top's
-    own sign-off reads at +0.094 ns or more;
-  - the top's 107 hold buffers (83) against the baseline's 61, 40 of them
-    between an input port and its input buffer and 23 on the partitions'
-    result pins;
-  - the top's cell area, 396,109 um2 (397,570 um2) against release 1.2's
+    own sign-off reads at +0.080 ns or more;
+  - the top's 99 hold buffers (107) against the baseline's 61; of the reset
+    mend's 107, 40 sat between an input port and its input buffer and 23 on
+    the partitions' result pins;
+  - the top's cell area, 395,929 um2 (396,109 um2) against release 1.2's
     393,424 um2, with 60 clock gates against 23 and their enables;
   - the partition's global-route overflow of 1 (below).
 
@@ -420,7 +442,10 @@ Open:
   fast-corner SRAM views are characterized at -55 C against -40 C for the
   cells (doc/integration.rst). Neither level's sign-off checks metal
   density, and in a release run the sign-off's DRC leaves out the kit's
-  extra rules for designs of over 10,000 cells.
+  extra rules for designs of over 10,000 cells. Nor does the sign-off judge
+  the kit's recommended rules: `make check-tm2-space` stands in for TM2.bR
+  at the top, and the others, for npn transistors and MIM capacitors, were
+  not run on either level's GDS.
 
 ## Building and testing
 
@@ -431,7 +456,7 @@ platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement, the early sign-off runs, the floorplan, spare, withdrawn-shape, scan shift and four-state checks, the hand-off SPEF copy, the mask comparison and the pin comparison with their self-tests |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement, the early sign-off runs, the floorplan, spare, withdrawn-shape, scan shift and four-state checks, the hand-off SPEF copy, the mask comparison and the pin comparison with their self-tests, and the TopMetal2 space check's self-test |
 | `make kit` | the run-time copy of the platform without the withdrawn shapes |
 | `make place-partition` | synthesis, floorplan, power grid, scan and placement of the partition |
 | `make place-top` | the same for the top, on the partition's abstract views |
@@ -439,6 +464,7 @@ platform in `$FLOW_HOME`.
 | `make clock-figures` | register clock arrival at each level and flat, the sign-off clock figures and the cells by class, in `build/checks/clock_figures/` |
 | `make integration-figures` | the top's cross-domain, reset-bound and port-group slacks on its sign-off layout, in `build/integration/figures.txt` |
 | `make latency` | the rebanking latencies and throughput on the RTL and on both final netlists (`runs/rebanking.rst`) |
+| `make check-tm2-space` | the kit's TopMetal2 space beside wide lines (TM2.bR) on the top's GDS, as the rule is written; `make check-tm2-space-selftest` plants pairs and bad inputs |
 | `make compare-masks` | the layer-by-layer comparison of a base and an ECO GDS (`COMPARE_MASKS_BASE`, `COMPARE_MASKS_ECO`), which fails on any change outside metal and via layers |
 | `make power-breakdown` | a sign-off run's power by class, clock part, unit and register group, with the registers' clock-pin power from the Liberty energies (`POWER_LEVEL`, `POWER_SIGNOFF_OUT`); `make power-breakdown-selftest` feeds it ten bad inputs |
 | `make trace-exceptions` | every excepted endpoint of the top's sign-off run traced to the exceptions that select it (`runs/constraints.rst`) |
