@@ -116,20 +116,19 @@ reset mend's column of the release 1.3 table above.
 
 ## TopMetal2 strap space
 
-The top's VDD and VSS supply straps on TopMetal2, 10 um wide, stood 4.0 um
-apart in each of the 58 pairs, over the whole width of the die. The kit's
-recommended rule TM2.bR asks for 5.0 um beside a line wider than 5.0 um over
-a run of more than 50.0 um. The sign-off command does not judge this rule,
-and the kit's DRC deck misses it between two wide lines. The pairs now stand
-5.0 um apart (`SUPPLY_STRAP_SPACING` in `flow/fsc_top/config.mk`): the VDD
-straps moved 1 um north, to y = 36.34 + 50k um, and the VSS straps stayed
-(doc/integration.rst, Power). `make check-tm2-space` measures the rule as
-written on the top's GDS, and `make check-tm2-space-selftest`, in `make ci`,
-plants pairs and bad inputs. On the power grid stage of the top, streamed to
-GDS, the check gave 58 markers at the old spacing and none at the new. Both
-levels were built again at 5cb97ff; the final top passes the check and
-sign-off (runs/top_strap_spacing.rst, with `runs/fsc_top_straps.png`). Its
-figures are in the last column of the release 1.3 table.
+The top's VDD and VSS supply straps on TopMetal2 are 10 um wide and stand
+5.0 um apart in each of the 58 pairs (`SUPPLY_STRAP_SPACING` in
+`flow/fsc_top/config.mk`), as the kit's recommended rule TM2.bR asks beside
+a line wider than 5.0 um over a run of more than 50.0 um. The VSS straps
+are centred at y = 21.34 + 50k um and the VDD straps at 36.34 + 50k um
+(doc/integration.rst, Power). The sign-off command does not judge this
+rule, and the kit's DRC deck misses it between two wide lines, so `make
+check-tm2-space` measures it as written on the top's GDS, and `make
+check-tm2-space-selftest`, in `make ci`, plants pairs and bad inputs. On a
+GDS of the top's power grid stage with the pairs 4.0 um apart the check
+gives 58 markers. The build of 5cb97ff passes it and sign-off
+(runs/top_strap_spacing.rst, with `runs/fsc_top_straps.png`); its figures
+are in the last column of the release 1.3 table.
 
 ## Release 1.2: spare cells and ECO 1
 
